@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and each
+fault shown with a failing case was fixed in the plan. The table keeps every
+finding with the test or run that covers it. Bench runs are named by their
+``test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 27 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - The cycle budget left out each column's scalar read. 24 levels at 5
+       cycles and 8 reads at 3 give 144 cycles a document against 128, or
+       about 889 beats per 1,000 cycles at eight engines.
+     - high
+     - Up to three walks of one document are in flight, one in each stage of
+       the search loop. The budget is restated with the value and verify
+       reads.
+     - ``test=workload`` (``FIGURE beats_per_kcycle`` against the goal), and
+       a bench assertion on cycles per level
+     - test written, not yet run
+   * - DR-2
+     - A four-key table at byte 8 or 40 of a row spans two rows, so a level
+       took 9 cycles, or 12 when the key also spans rows, against at most 8.
+     - high
+     - Each macro of a buffer is an 8-byte lane with its own row address,
+       and the lanes are rotated, so one read returns any 32 bytes from an
+       8-byte boundary.
+     - ``test=directed`` (tables, keys and scalars at every alignment), and
+       an assertion that such a level issues its next address within 8
+       cycles
+     - test written, not yet run
+   * - DR-3
+     - Step key "user" matched entry "user_id" on the prefix alone. Keys
+       "user_age" and "user_zip" share prefix and length, so verifying one
+       candidate gave a false null and verifying four in turn took 15
+       cycles.
+     - high
+     - Entries carry the key length. Candidates are the adjacent entries
+       with equal prefix and length, whose key strings follow the table and
+       are at most 22 bytes, so at most three back-to-back verify reads
+       decide.
+     - ``test=directed`` (short key against a longer one with the same
+       prefix, two to four candidates, 22-byte key, table entry of length
+       23)
+     - test written, not yet run
+   * - DR-4
+     - ``s_axis_tkeep`` stopped at the top. An engine could not tell 8 KB and
+       a null last beat from 8,224 bytes, and bytes past a partial last beat
+       were read as data, letting X reach ``m_axis_tdata``.
+     - high
+     - Engine input ``in_bytes``. Null beats are dropped and can end a
+       document, non-contiguous ``tkeep`` breaks it, and every offset and
+       scalar end is checked against the length.
+     - ``test=directed`` (8,192 and 8,193 bytes, one beat, null last beat,
+       empty packet, non-contiguous ``tkeep``, offsets past the end)
+     - test written, not yet run
+   * - DR-5
+     - BIST started with documents in flight zeroed the windows and the
+       program under running walks, stalled ``collect`` for ever, and
+       re-announced credits turned a count of 1 into 3.
+     - high
+     - The BIST request waits for a drained block. Credit counts are cleared
+       and re-announced after BIST, a program-valid flag stops dealing until
+       a new load, and a program write during BIST gets ERROR.
+     - ``test=bist_traffic`` (MBIST_RUN in mid-traffic, reload, resume), with
+       assertions on credit counts and row order
+     - test written, not yet run
+   * - DR-6
+     - With ``hresetn`` resynchronized, a write in the first cycle after
+       reset was sampled while the fabric flops were still in reset and got
+       OKAY without effect.
+     - high
+     - ``hresetn`` is the fabric flops' synchronous reset directly, with only
+       the test-mode bypass in its wrapper.
+     - ``test=ahb`` and ``test=reset_fabric`` (write and read in the first
+       cycle after ``hresetn`` rises)
+     - test written, not yet run
+   * - DR-7
+     - ``hresetn`` one ``hclk`` edge after a program word request made the
+       core copy a cleared word and address, writing zeros to step 0 of every
+       engine.
+     - high
+     - The word and its address sit in hold registers that no reset clears,
+       loaded before the request rises, and the request falls only on the
+       acknowledge. The outcome is done as issued or dropped.
+     - ``test=reset_fabric`` (``hresetn`` at each cycle of a program word
+       transfer) and ``test=reset_all``
+     - test written, not yet run
+   * - DR-8
+     - With ``trst_n`` tied high the TAP has no power-up reset, so BIST could
+       start under traffic and ``s_axis_tready`` was unknown.
+     - medium
+     - Integration must assert ``trst_n`` at power-up, and the core starts
+       BIST only on a request edge seen after its own reset.
+     - ``test=reset_tap``, and the four-state reset simulation (no unknown
+       control output, no BIST start)
+     - test written, not yet run
+   * - DR-9
+     - A cut of a 24 um horizontal spine west of the inner corner crossed
+       about 950 top wires against about 656 usable tracks.
+     - high
+     - The spine is 40 um. The program is staged in the core domain at the
+       inner corner, so only the 32-bit AHB word and its address cross it,
+       and ``collect`` sits at the corner.
+     - Top global route congestion map, committed in the run record
+     - run not yet made
+   * - DR-10
+     - With Liberty charging each macro whenever it is clocked, alternating
+       bumps put the top drop near 3.6% against its share, and adding 3 and
+       4 mW per macro on top of Liberty counted the macros twice.
+     - high
+     - Each wrapper gates its macro's clock with the enable, only 0.25 mW is
+       added to the 64x256, the limit is shared as 2.0% top and 0.4% engine,
+       and the top is fed at bump-sized points. The bump reading is settled
+       by R2-5.
+     - ``signoff`` ir at both levels on the peak-load workload, and the
+       project's script that adds the two levels' drops per rail
+     - run not yet made
+   * - DR-11
+     - About five hold buffers on each of an engine's 856 SRAM inputs add
+       about 4,300 cells after the clock tree, so eight engines place about
+       378,000 cells and the sizing rule would pick seven after the floorplan
+       was fixed for eight.
+     - medium
+     - ``NUM_ENGINES`` is set from a forecast of placed cells or from the
+       engine's first placement, and the floorplan script places the
+       package's engine count.
+     - First synthesis record, with the first placement counts and the
+       engine count decision
+     - run not yet made
+
+A second review of the plan worked five more cases through it. They are
+resolved in the specification as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 34 18 14
+
+   * - ID
+     - Case
+     - Resolution
+     - Covered by
+     - State
+   * - R2-1
+     - The key search relied on adjacent candidates, but a table sorted by
+       plain byte order puts "price10" between "price1" and "price2".
+     - The encoding's key order sorts by prefix, then length, then the
+       remaining bytes, which keeps candidates adjacent. Every entry carries
+       its key-string offset.
+     - ``test=directed`` ("price1", "price10", "price2", and a table of
+       twelve keys starting "pric")
+     - test written, not yet run
+   * - R2-2
+     - A program-valid flag set by a load could not tell a finished load
+       from one cut by a reset, and a document waiting at the input could
+       block a reload.
+     - Program-valid is cleared by the first accepted word of a load and set
+       only by COMMIT, which is refused after a reset or BIST. Words are
+       accepted whenever no document is in an engine, because dealing stops
+       while program-valid is 0. HOLD stops dealing for a reload under
+       traffic.
+     - ``test=ahb`` and ``test=bist_traffic``
+     - test written, not yet run
+   * - R2-3
+     - A partial beat inside a document left the following bytes at the
+       wrong offsets.
+     - Only the last non-null beat can be partial. A partial beat followed
+       by data makes the document broken, with an all-null row.
+     - ``test=directed``
+     - test written, not yet run
+   * - R2-4
+     - The program request flop had no reset, so after ``hresetn`` a stale
+       request could start a transfer.
+     - ``hresetn`` clears the request flop, its minimum length covers a
+       handshake round trip, and the fabric side sends no request until the
+       synchronized acknowledge is low.
+     - ``test=reset_fabric`` and ``test=reset_all`` (random start state)
+     - test written, not yet run
+   * - R2-5
+     - The power grid was designed for each rail on its own 50 um bump grid,
+       a reading that the requirements do not support.
+     - The grid is designed and signed off with power and ground bumps
+       alternating on one 50 um grid. The denser reading is used only if
+       the customer confirms it.
+     - ``signoff`` ir at the top with those bump sources
+     - run not yet made

@@ -1,0 +1,766 @@
+Dottyback-JPE specification
+===========================
+
+Dottyback-JPE extracts typed column values from documents in the binary JSON
+encoding. It takes each document from the column decompressor on a 256-bit
+AXI4-Stream, walks a compiled path program through it, casts the scalars that
+the paths reach, and returns one projected row of eight 64-bit columns per
+document on a 256-bit AXI4-Stream output. The walking is done by identical
+engine partitions, to which whole documents are dealt in turn. Path programs
+are loaded through AHB-Lite registers on the fabric clock. The block is built
+on ASAP7 for a 1.4 GHz core clock, with full scan, March C- memory BIST on
+every macro and an IEEE 1149.1 test access port. The chip holds four
+instances, one for each query pipeline.
+
+Everything that you can observe at the ports and registers is specified in
+the interface specification. This document defines the data formats, the
+function and the design.
+
+
+Binary JSON encoding
+--------------------
+
+A document is a byte string of N bytes, where N is 1 to 8,192. Offsets are
+byte offsets from the document's byte 0 and are 13 bits wide. Byte order is
+little-endian everywhere, and byte i of a stream beat or window row is held in
+bits 8i+7 to 8i.
+
+Entries
+~~~~~~~
+
+The root descriptor and every table entry use the same 8-byte entry. Bytes 4
+to 7 are read as a 32-bit little-endian word W.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - bytes 0 to 3
+     - Key prefix, the first four bytes of the key, padded with zero bytes
+       when the key is shorter than four bytes
+   * - W[4:0]
+     - Key length L, 1 to 22 (0 only in the root descriptor)
+   * - W[17:5]
+     - Value offset V
+   * - W[30:18]
+     - Key-string offset K, the offset of the first byte of the full key
+   * - W[31]
+     - Object flag. When it is 1, V is the offset of an object's key table.
+       When it is 0, V is the offset of a scalar's tag byte.
+
+Bytes 0 to 7 of every document are the root descriptor. Only its V and object
+flag are used, and the root is normally an object.
+
+Objects
+~~~~~~~
+
+An object is its key table of n entries at T, T+8, ..., T+8(n-1), where T is
+a multiple of 8 and n is at least 1. The table has no header. The key strings
+follow the table directly, in table order, so that K(i+1) = K(i) + L(i) and
+the key count is taken from entry 0 as n = (K0 - T) / 8. Keys are unique
+within an object. An empty object has no table and is written as the scalar
+tag 0x06.
+
+Entries are sorted in the encoding's key order, which compares the following
+in turn:
+
+#. the four prefix bytes as unsigned bytes from byte 0, which is the prefix
+   read as a big-endian number,
+#. the key length L,
+#. the key bytes from byte 4 on, as unsigned bytes.
+
+Keys with the same prefix and length therefore stand next to each other. For
+example, the keys "price1", "price2" and "price10" are stored in that order,
+whereas plain byte order would put "price10" second.
+
+Scalars
+~~~~~~~
+
+A scalar starts with a tag byte at V, which can have any byte alignment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Tag
+     - Meaning
+     - Following bytes
+   * - 0x01
+     - null
+     - none
+   * - 0x02
+     - false
+     - none
+   * - 0x03
+     - true
+     - none
+   * - 0x04
+     - number
+     - Byte V+1 holds the text length m (1 to 22), and bytes V+2 to V+1+m
+       hold the decimal text.
+   * - 0x05
+     - string
+     - Byte V+1 holds the length m (0 to 255), and bytes V+2 to V+1+m hold
+       the string.
+   * - 0x06
+     - empty object
+     - none
+
+Every other tag is invalid. The number text is an optional minus sign (0x2D),
+one or more digits, and optionally a point (0x2E) followed by one or more
+digits. A plus sign, an exponent or a space is not allowed. Leading zeros are
+allowed.
+
+Bounds
+~~~~~~
+
+Every byte that a walk uses must lie below N, and a walk that needs a byte at
+or past N gives null for its column. Window bytes at or past N hold stale data
+and must never affect a result.
+
+
+Path programs
+-------------
+
+A path program is up to 64 steps, one in each word of an engine's program
+memory. A step carries a key of up to 22 bytes and a kind (END, DESCEND or
+LEAF). A LEAF also names the target column, the cast type and a decimal
+scale. The word layout and the codes are given in the interface
+specification, section Step word.
+
+A path is zero or more DESCEND steps followed by one LEAF step. The program
+starts at step 0 and ends at the first END step, after the eighth LEAF step or
+after step 63, whichever comes first, so a program holds at most eight paths.
+A path that step 63 cuts off before its LEAF is ignored. Each path sets the
+column that its LEAF names. A column that no path targets is null. When
+several paths target one column, the path whose LEAF has the highest step
+address sets it, even when its result is null.
+
+Walk
+~~~~
+
+A walk starts with the current value (V, object flag) taken from the root
+descriptor. A document of fewer than 8 bytes gives an all-null row. For each
+DESCEND or LEAF step, with key k of length L, the walk does the following:
+
+#. It checks that the current value is an object whose table offset T = V
+   is a multiple of 8 with T + 8 <= N. It reads entry 0 and checks that
+   K0 - T is a multiple of 8 and at least 8, and that K0 <= N. If any check
+   fails, the column is null.
+#. It searches the table for the entry whose full key equals k, that is the
+   same prefix, the same length and all L bytes equal, with the key string
+   below N (K + L <= N). If there is no such entry, the column is null.
+#. For a DESCEND step, that entry's (V, object flag) becomes the current
+   value. For a LEAF step, the value is extracted and cast.
+
+Any search order that finds the entry is correct, because keys are unique and
+the table is sorted. A table that is out of key order or holds duplicate keys
+gives either the value of some entry with the step's key or null for that
+column. Which one is not specified, and tests never use such tables.
+
+
+Extraction and casts
+--------------------
+
+A LEAF whose entry has the object flag set gives null, because objects are
+not cast. Otherwise the scalar at V is cast to the step's type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Cast
+     - Accepted tag
+     - Result
+   * - INT64
+     - number
+     - The text must have no point, and its value must lie in -2^63 to
+       2^63-1. The result is the value in two's complement. "-0" gives 0.
+   * - DECIMAL64
+     - number
+     - Let s be the step's scale and f the number of digits after the point
+       (0 without a point). f must not exceed s. The result is the integer
+       formed by all digits, with the sign applied, times 10^(s-f). This is
+       the unscaled value at scale s, and it must lie in -2^63 to 2^63-1. A
+       scale of 19 to 31 makes every value null.
+   * - BOOL
+     - false or true
+     - 0 for false and 1 for true.
+   * - STRING
+     - string
+     - A string of up to 8 bytes is packed little-endian, byte 0 in bits
+       7:0, with zeros above. The empty string gives 0, not null. A longer
+       string gives null.
+
+Every other tag gives null, including null, the empty object, an invalid tag
+and a tag of the wrong kind for the cast. The whole scalar must lie below N,
+which means V + 1 <= N for null, false and true and V + 2 + m <= N for a
+number or a string. Number text of length 0 or over 22, or text that breaks
+the grammar, gives null. Overflow is checked exactly, and leading zeros never
+cause it.
+
+A null column has the value 0 and its null flag set. A column is null when
+any of the following holds:
+
+* no path targets it,
+* the document is broken (see the interface specification, section Input
+  stream),
+* the root or an object on the path is not an object or fails step 1 of the
+  walk,
+* a key is not found,
+* the LEAF reaches an object,
+* the cast fails.
+
+
+Architecture
+------------
+
+The block has two levels. The engine partition is hardened once and placed
+``NUM_ENGINES`` times, mirrored where its pins must face the other way. The
+top level holds the stream logic, the registers, the TAP and the wiring
+between engines. Each level has its own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 18 28
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Own macros
+   * - top
+     - ``jpe_top``
+     - 1
+     - 30,000
+     - none
+   * - engine partition
+     - ``jpe_engine``
+     - ``NUM_ENGINES``, planned 8
+     - 36,000 each
+     - 8 ``fakeram_256x64``, 1 ``fakeram7_64x256``
+
+Engine units
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``window_fill``
+     - Writes incoming beats as rows into the free window buffer and sends a
+       credit when a buffer is freed.
+   * - ``window``
+     - Two 8 KB buffers of four ``sram_256x64`` each, read as 256-bit rows.
+       Each macro of a buffer is one 8-byte lane with its own row address.
+       Lane j holds the bytes whose offset satisfies (offset / 8) mod 4 = j,
+       at row offset / 32. A read at an 8-byte aligned address A makes lane j
+       read row A / 32, plus 1 when j < (A / 8) mod 4, and the lanes are
+       rotated into order, so one read returns bytes A to A+31.
+   * - ``prog_mem``
+     - One ``sram_64x256``, one step a word.
+   * - ``path_seq``
+     - Fetches steps, walks each path one level at a time, issues row reads
+       and chases matched offsets. Up to three walks of one document are in
+       flight, one in each stage of the search loop.
+   * - ``key_cmp``
+     - Compares four table entries a read against the step's key prefix and
+       length, then verifies the full key of every candidate.
+   * - ``extract_cast``
+     - Aligns the scalar and casts it, with a fixed latency.
+   * - ``result_buf``
+     - Holds the columns of two documents and sends each row in column
+       order, keeping the highest step address for each column.
+   * - ``mbist``
+     - Runs March C- on all nine macros, with one fail flag each.
+
+Candidates for a key of more than four bytes are the adjacent entries with
+the same prefix and length, which the key order guarantees. Their key strings
+are contiguous, so in an object of up to four keys they span at most
+7 + 4 x 22 = 95 bytes from the first candidate's 8-byte boundary. Three
+32-byte verify reads, issued back to back, therefore cover every candidate.
+A key of up to four bytes is decided by prefix and length alone.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``stream_rx``
+     - ``clk``
+     - Input skid buffer, so that ``s_axis_tready`` is driven by a flop.
+   * - ``dispatch``
+     - ``clk``
+     - Deals whole documents to the engines in strict round-robin order,
+       each against a credit for a free window buffer.
+   * - ``broadcast``
+     - ``clk``
+     - Pipelined 256-bit trunks from the inner corner to every engine.
+   * - ``collect``
+     - ``clk``
+     - Takes rows from the engines in dispatch order, which is engine order.
+   * - ``row_pack``
+     - ``clk``
+     - Packs each row into two output beats behind an output skid buffer.
+   * - ``ahb_regs``
+     - ``hclk``
+     - AHB-Lite slave with the control and status registers.
+   * - ``prog_cdc``
+     - ``hclk`` to ``clk``
+     - Four-phase request and acknowledge handshake that carries one 32-bit
+       program word with its word index and step address into a 256-bit
+       staging register in the core domain at the inner corner. The held
+       word and the staging register are not reset, and the request falls
+       only on the acknowledge.
+   * - ``tap``
+     - ``tck``
+     - IEEE 1149.1 TAP controller with a 4-bit instruction register.
+   * - ``bist_cdc``
+     - ``tck`` and ``clk``
+     - Carries the BIST request into the core domain, and the done flag and
+       the held fail flags back.
+
+Every engine port is registered inside the engine at the pin, and every top
+net to an engine starts at a top flop. No combinational path crosses the
+partition edge, so the engine's port budgets follow from the top floorplan.
+
+An engine announces each free window buffer with a credit pulse. The top
+starts each credit count at zero and an engine leaving reset announces its two
+buffers, so nothing is sent to an engine that is still in reset. Every dealt
+document gives exactly one row, and rows leave in the order in which the
+documents arrived. A program-valid flag, cleared by ``rst_n`` and by BIST and
+set by a committed load, stops dealing while it is clear. A BIST request is
+held until dispatch has stopped at a document boundary, every dealt row has
+left and every credit count is back at two. After BIST the top clears its
+credit counts and each engine announces its buffers again.
+
+Sizing
+~~~~~~
+
+``NUM_ENGINES`` is set in ``jpe_pkg``, within 5 to 8, after the first
+synthesis. It is the value that brings the forecast placed cell count of the
+whole block nearest to 320,000. An engine's placed count is forecast as its
+synthesized count times 1.08 plus five hold buffers for each SRAM input pin,
+or taken from the engine's first placement. An engine has 856 SRAM input pins
+(74 on each ``fakeram_256x64`` and 264 on the ``fakeram7_64x256``), so the hold
+buffers add about 4,300 cells. With the planned 36,000 and 30,000 cells the
+forecast is about 377,700 cells at eight engines and 334,500 at seven, so on
+these estimates the rule would choose seven. The count is decided on the
+first synthesis figures. Throughput scales with it, and the floorplan script
+places whatever count the package sets.
+
+The first synthesis and first placement figures, and the decision taken from
+them, are recorded in the runs record.
+
+
+Cycle budget
+------------
+
+The search loop takes three cycles from one row address to the next. In the
+first cycle the address flops drive the four macros of a buffer. In the
+second the macros return their lanes into the row register, 218 ps after the
+clock (240 ps with the 10% derate that the typical-only macro view needs). In
+the third the lanes are rotated, the four comparisons and the entry select are
+made, and the next address is formed. The read, compare and select cannot be
+pipelined apart because each address depends on the previous row.
+
+A level of an object of up to four keys takes one table read and at most
+three verify reads issued back to back, so the next level's address is issued
+at most 8 cycles after the table read's address when no other walk contends
+for the window. A column of depth three is three levels and one read of the
+scalar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Row address to next row address
+     - 3
+   * - Level, key of up to four bytes
+     - 3
+   * - Level of up to four keys, longest case
+     - 8
+   * - Level, average for the planned workload
+     - 5
+   * - Column of depth three (3 x 5 + 3)
+     - about 18
+   * - Eight columns, one walk at a time
+     - about 144
+   * - Eight columns, three walks in flight
+     - about 50 to 60
+   * - Interval between documents to one engine (eight engines, 16 beats
+       each)
+     - 128
+
+Counted one walk at a time, a 512-byte document needs 24 levels at 5 cycles
+and 8 scalar reads at 3 cycles, which is 144 cycles against the 128 in which
+each of eight engines receives its next document. That alone would limit the
+input to about 889 beats per 1,000 cycles. With three walks in flight the
+window takes a row address in most cycles and a document takes about 50 to 60
+cycles, so the engines keep up with one input beat a cycle with margin.
+
+The throughput goal is measured on the workload run of the testbench, with
+512-byte documents (16 full beats), a program of eight paths of depth three
+(two DESCEND steps and one LEAF), objects of up to four keys and
+``m_axis_tready`` held high. The testbench prints ``FIGURE beats_per_kcycle``
+and ``FIGURE engines``. The goal is at least 1,000 input beats accepted per
+1,000 core cycles, scaled to eight engines as beats_per_kcycle x 8 /
+engines.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Clock
+     - SDC name
+     - Frequency
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.4 GHz (714 ps)
+     - Engines, dispatch, collection and BIST
+   * - ``hclk``
+     - ``hclk``
+     - 800 MHz (1.25 ns)
+     - AHB-Lite registers
+   * - ``tck``
+     - ``tck``
+     - 50 MHz (20 ns)
+     - TAP
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 100 MHz (10 ns)
+     - Every scan flop in the shift mode
+
+The three functional clocks are mutually asynchronous. Clock uncertainty is
+20 ps for setup and 8 ps for hold in every mode. Setup closes at SS (0.63 V,
+100 C), and hold closes at SS and at FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Clock
+     - Kind
+   * - ``rst_n``
+     - ``clk``
+     - Asynchronous assertion. It is synchronized once at the top and sent to
+       each engine through a registered reset pipeline.
+   * - ``hresetn``
+     - ``hclk``
+     - Synchronous to ``hclk``, as AMBA releases it, and used directly as the
+       synchronous reset of the fabric flops, so that the first transfer
+       after reset is taken.
+   * - ``trst_n``
+     - ``tck``
+     - Asynchronous reset of the TAP, as IEEE 1149.1 requires for a TAP that
+       has no power-up reset of its own.
+
+Functional flops use synchronous resets, so that every one of them can be
+replaced by a scan flop, because no ASAP7 scan flop has an asynchronous
+reset. The TAP flops keep their asynchronous reset and are not on the scan
+chains. The minimum reset lengths and what each reset does alone are given in
+the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk``, ``hclk``, ``tck``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``bist``
+     - ``clk``, ``hclk``, ``tck``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select of the macro
+       wrappers held active
+   * - ``shift``
+     - ``scan_clk``, ``tck``
+     - ``test_mode`` = 1. ``scan_en`` is left free, so that shift and capture
+       paths are both timed at 10 ns.
+
+In test mode the ``clock_mux`` wrappers put ``scan_clk`` on the core and
+fabric clock trees, and the ``reset_sync`` wrappers pass their reset port
+through unchanged. Every clock gate takes ``scan_en`` on its test enable.
+
+Three structures cross between the clocks, and nothing else does:
+
+* ``prog_cdc`` carries program words and commits from ``hclk`` to ``clk``
+  by a four-phase handshake whose data sits in hold registers that no reset
+  clears,
+* level signals (the HOLD bit towards the core, the status bits towards the
+  fabric) pass through two-flop synchronizers,
+* ``bist_cdc`` carries the BIST request level from ``tck`` to ``clk``, where
+  its rising edge is detected, and the done flag and the held fail flags back.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 12 32
+
+   * - Macro
+     - Wrapper
+     - Size
+     - Per engine
+     - Pins
+   * - ``fakeram_256x64``
+     - ``sram_256x64``
+     - 16.72 x 42.0 um
+     - 8
+     - all on the left edge, M4
+   * - ``fakeram7_64x256``
+     - ``sram_64x256``
+     - 33.25 x 46.8 um
+     - 1
+     - all on the left edge, M4
+
+Both macros have 218 ps from clock to output and 50 ps of setup in a
+typical-only view, so every macro timing figure is an estimate. Their Liberty
+charges 1.345 pJ on every clock edge, which is 3.77 mW at 1.4 GHz whenever the
+clock runs. Each wrapper therefore gates its macro's clock with the access
+enable. Read data is valid only in the cycle after a read, and the project's
+own macro models drive X at every other time, so that a late or stale read is
+seen in simulation.
+
+
+Test
+----
+
+Each engine has four scan chains of equal length, and each ends in a lockup
+latch (``DLLx1``) before its ``scan_out`` pin. Each top chain is a
+placement-ordered segment of top flops, a lockup latch, one engine chain and
+the path to its ``scan_out`` port, which gives 4 x ``NUM_ENGINES`` chains. A
+lockup latch also stands wherever a chain passes from the core clock tree to
+the fabric clock tree. Top segments are balanced so that every chain is within
+2% of the longest, and stitching must stay under 6% of the routed wirelength.
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement.
+
+``mbist`` in each engine runs March C- on all nine macros on the core
+clock, in the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), down(r0).
+Read data is compared in the cycle after the read, and a macro fails on any
+mismatch. BIST is started from the TAP and its 72 fail flags (at eight
+engines) and done flag are read back through the TAP. BIST must also pass in
+simulation on the final routed netlist.
+
+The TAP follows IEEE 1149.1 for its controller, instruction register, bypass
+register and IDCODE register, as summarized in Su, Zeng and Liu, "Research on
+the application of the IEEE 1149.6 standard in equipment testability design"
+(in Chinese, 2016), section 1.1. The AC-coupled pin extensions of IEEE 1149.6
+are not used, because the block has no pads, and there is no boundary
+register. The instructions and data registers are given in the interface
+specification, section Test access port.
+
+
+Floorplan
+---------
+
+The outline is an L, the full rectangle less its northeast corner, where the
+decompressor sits. Coordinates below are in um from the southwest corner.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+An engine is a rectangle at 62% starting utilization, counting its synthesized
+cells and its macros over its core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Cells, estimated
+     - 5,000 um2
+   * - Window macros, 8 x 16.72 x 42.0 um
+     - 5,618 um2
+   * - Program macro, 33.25 x 46.8 um
+     - 1,556 um2
+   * - Total at 62% utilization, 12,174 / 0.62
+     - 19,636 um2
+   * - Outline, 117 x 168 um
+     - 19,656 um2
+
+The height is four window macros (4 x 42.0 = 168 um). The window buffers stand
+as two columns of four macros on the engine's west and east edges, with their
+pins facing inward, which leaves 83.6 um of width for the logic and the
+program macro. The program macro sits on the edge away from the engine's
+pins, and the logic runs between the macro columns. These figures are
+recomputed from the first synthesis and will be updated then.
+
+L outline
+~~~~~~~~~
+
+The engines stand in a 3 x 3 arrangement less the northeast position. A
+horizontal spine runs the full width between the middle and north rows, and a
+vertical spine runs from the inner corner down to the south edge between the
+middle and east columns. The spines hold the top logic and meet at the inner
+corner, where the stream enters and where ``dispatch``, ``collect`` and the
+program staging register sit. ``ahb_regs`` and ``tap`` sit at the west end of
+the horizontal spine, and ``row_pack`` at the south end of the vertical one.
+All other channels are plain and 12 um wide, the specification's limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - West, middle and east engine columns
+     - 0-117, 129-246, 270-387
+     -
+   * - Channel between west and middle columns
+     - 117-129
+     -
+   * - Vertical spine
+     - 246-270
+     - 0-348
+   * - South, middle and north engine rows
+     -
+     - 0-168, 180-348, 388-556
+   * - Channel between south and middle rows
+     -
+     - 168-180
+   * - Horizontal spine
+     - 0-387
+     - 348-388
+   * - Notch (decompressor)
+     - 246-387
+     - 388-556
+
+The full rectangle is 387 x 556 um (3 x 117 + 12 + 24 by 3 x 168 + 12 + 40)
+and the notch is 141 x 168 um, so the L covers 215,172 - 23,688 = 191,484
+um2. The eight engines take 157,248 um2, which leaves about 34,200 um2 of
+spines and channels for the top's 30,000 cells (about 4,200 um2 at the
+engine's cell density). The spine widths are therefore set by wiring, not by
+cells.
+
+::
+
+          x=0                  246 270     387
+      y=556 +-------+--+-------+
+            |  NW   |  |  NM   |  notch (decompressor)
+      y=388 +-------+--+-------+--v--------+
+            |   horizontal spine  stream in|
+      y=348 +-------+--+-------+---+-------+
+            |  MW   |  |  MM   |   |  ME   |
+      y=180 +-------+--+-------+   +-------+
+            |     south 12 um channel      |
+      y=168 +-------+--+-------+   +-------+
+            |  SW   |  |  SM   |   |  SE   |
+        y=0 +-------+--+-------+-v-+-------+
+                            stream out
+
+Spine wiring
+~~~~~~~~~~~~
+
+The engines block M1 to M6 and the top's M7 runs north to south, so every
+east-west top wire runs on M2, M4 or M6 in the horizontal spine or in the
+south 12 um channel. M2 is left to the top cells. At 75% use of the M4 tracks
+(48 nm pitch) and M6 tracks (64 nm pitch), a spine has 0.75 x (20.8 + 15.6) =
+27.3 usable horizontal tracks per um of width. The west side of the inner
+corner feeds five engines (NW, NM, MW, MM and SW, the last through the channel
+between the west columns), and a cut just west of the inner corner crosses
+these wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Wires
+   * - Input trunk (data, byte count, valid, last, program flag and address)
+     - 271
+   * - Results and credits, 5 x 72
+     - 360
+   * - BIST start, done and fail flags, 5 x 11
+     - 55
+   * - Program word crossing from ``ahb_regs`` (word, index, address,
+       handshake)
+     - about 45
+   * - Total
+     - about 730
+
+A 24 um spine would give 656 usable tracks, which is too few. The 40 um spine
+gives about 1,090, so the cut uses about two thirds of them and leaves room
+for the detours around the spine's own logic at the inner corner. Only the
+32-bit AHB word and its address cross the spine because the program is staged
+in the core domain at the inner corner, and ``collect`` sits at the corner so
+that rows do not travel twice. The vertical spine is twice the width of a
+plain channel because it carries the trunk to the south-row engines and the
+packed rows down to ``row_pack``, and it has the vertical layers M3, M5 and M7
+to itself.
+
+Pins
+~~~~
+
+The input stream, ``clk`` and ``rst_n`` enter on the inner edge where it meets
+the horizontal spine, just east of the inner corner and facing the
+decompressor. The output stream leaves on the south edge at the foot of the
+vertical spine, toward the projection sink. AHB-Lite, the TAP and the scan
+ports are on the west edge. The engine's pins are on one long edge. North-row
+engines face their pins south onto the horizontal spine, middle-row engines
+face north onto it, and south-row engines face north onto the 12 um channel,
+which the vertical spine and the channel between the west columns feed.
+
+Layers and cells
+~~~~~~~~~~~~~~~~
+
+The engines route on M1 to M6. The top routes signals on M1 to M7 and uses M8
+and M9 for power only. SLVT cells are at most 25% of the cells, and LVT is the
+main flavor.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power and ground bumps alternate on one 50 um grid over the whole L. Each
+rail's bumps then form a checkerboard of the 50 um sites, with the nearest
+bumps of one rail 70.7 um apart on the diagonal and 100 um apart along a row
+or column. The L holds 191,484 / 2,500 = 77 sites, about 38 for each rail.
+For analysis the sites are taken at (25 + 50i, 25 + 50j), which gives 79 sites
+inside the L, 40 for VDD (i + j even) and 39 for VSS. The grid is designed and
+signed off with this reading. A denser reading, with each rail on its own
+50 um grid, is used only if the customer confirms it.
+
+M9 straps run north to south and M8 straps east to west, each in a VDD and
+VSS pair under every column and row of bump sites, so that every bump lands on
+a strap of its own rail. The top's IR analysis feeds the grid at bump-sized
+points on the M9 straps. M7 straps take the supply down to each engine's M6
+straps and to the grid of the top's own logic. Inside an engine the grid is
+M1 and M2 rails along the cell rows with M5 and M6 straps, and its supply
+pins are on M6. Strap widths and pitches are set from the first top IR run
+and recorded in the runs record.
+
+The specification's IR limit is 3% per rail at 1.25 times peak load, so at
+peak load the static drop must stay at 3% / 1.25 = 2.4%. The drops of the two
+levels add, and the limit is shared as 2.0% on the top grid from the bumps to
+the engine pins and 0.4% inside an engine. Peak load is all engines walking
+deep programs while their windows fill, taken from the workload run's
+activity. For IR each ``fakeram_256x64`` counts at least 3 mW and each
+``fakeram7_64x256`` at least 4 mW when accessed every cycle. Liberty's 3.77 mW
+covers the first, and 0.25 mW is added to the second. With every macro clocked
+in every cycle the macros draw at most 8 x (8 x 3.77 + 4.02) = 273 mW, and the
+clock gating in the wrappers lowers this to the accessed macros only.
