@@ -1,0 +1,48 @@
+// Program SRAM
+
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_sel,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic [255:0] bist_wdata
+);
+
+  logic         macro_clk;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+
+  // Select the BIST port
+  assign macro_ce = (bist_sel ? bist_ce : ce) & ~test_mode;
+  assign macro_we = bist_sel ? bist_we : we;
+  assign macro_addr = bist_sel ? bist_addr : addr;
+  assign macro_wdata = bist_sel ? bist_wdata : wdata;
+
+  // Gate the macro clock by its enable
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(macro_ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(macro_clk),
+    .ce_in(macro_ce),
+    .we_in(macro_we),
+    .addr_in(macro_addr),
+    .wd_in(macro_wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
