@@ -7,14 +7,15 @@ module clock_gate (
   output logic gated_clk
 );
 
-  // Place the kit's integrated clock gate by hand. Synthesis builds a
-  // latch written in RTL as a separate latch and AND gate, which clock
-  // tree synthesis would not treat as one gating cell.
-  ICGx1_ASAP7_75t_R u_cell (
-    .CLK(clk),
-    .ENA(enable),
-    .SE(test_enable),
-    .GCLK(gated_clk)
-  );
+  logic enable_latched;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
 
 endmodule
