@@ -1,0 +1,20 @@
+# Tool set
+
+# Installed tools
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Every run uses the same pinned thread count
+THREADS := 8
+
+# Synthesis runs its script from the project root, settings by environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout scripts are OpenROAD Tcl, one session a stage
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# Simulator and equivalence check
+SIM_RUN = $(SIM) sim
+EQUIV_RUN = $(EQUIV) --threads $(THREADS)
