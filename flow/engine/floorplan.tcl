@@ -1,0 +1,156 @@
+# Engine floorplan
+
+set out $::env(OUT)
+
+# Read the kit and the netlist
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+source flow/common/timing.tcl
+read_verilog $::env(NETLIST)
+link_design jpe_engine
+source flow/common/constraints.tcl
+
+# Sum cell and macro area from the netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Find the macros by master
+set db [ord::get_db]
+set lane_master [$db findMaster fakeram_256x64]
+set program_master [$db findMaster fakeram7_64x256]
+set lanes [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {get_full_name $cell}]]
+set programs [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {get_full_name $cell}]
+if {[llength $lanes] != 8 || [llength $programs] != 1} {
+  error "floorplan: expected 8 window macros and 1 program macro, found [llength $lanes] and [llength $programs]"
+}
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set program_width [expr {double([$program_master getWidth]) / $dbu}]
+set program_height [expr {double([$program_master getHeight]) / $dbu}]
+
+# Size the core at the starting utilization
+# The core is as tall as a column of four window macros, so its width
+# follows from the area. Widths snap to 0.432 um, a common multiple of the
+# site width and the M5 track pitch, and heights to the 0.27 um rows.
+set utilization 0.62
+set row_height 0.27
+set width_grid 0.432
+set margin 1.08
+set core_height [expr {ceil(4 * $lane_height / $row_height) * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
+  $cell_area $macro_area [expr {$utilization * 100}] $core_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]
+
+# Build the die, rows and tracks
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# Place the window macros in two columns with their pins facing inward
+# The two macros of one lane, one from each buffer, stand next to each
+# other, so that the buffer select of each lane is local. Lanes 0 and 1 are
+# on the west edge and lanes 2 and 3 on the east edge.
+# Macro origins sit on multiples of 0.048 um to keep their M4 pins on track.
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set track 0.048
+set west_x [expr {ceil($core_left / $track) * $track}]
+set east_x [expr {floor(($core_right - $lane_width) / $track) * $track}]
+set base_y [expr {ceil($core_bottom / $track) * $track}]
+for {set index 0} {$index < 8} {incr index} {
+  set buffer [expr {$index / 4}]
+  set lane [expr {$index % 4}]
+  set slot [expr {3 - (2 * ($lane % 2) + $buffer)}]
+  set y [expr {$base_y + $slot * $lane_height}]
+  set name [lindex $lanes $index]
+  if {$lane < 2} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
+    puts "floorplan: $name buffer $buffer lane $lane west at $west_x $y"
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+    puts "floorplan: $name buffer $buffer lane $lane east at $east_x $y"
+  }
+}
+
+# Place the program macro on the north edge, pins facing the logic
+# Its west side carries all its pins and also faces the pins of the west
+# column, so it gets three fifths of the free width.
+set free_left [expr {$west_x + $lane_width}]
+set free_right $east_x
+set spare [expr {$free_right - $free_left - $program_width}]
+set program_x [expr {round(($free_left + 0.6 * $spare) / $track) * $track}]
+set program_y [expr {floor(($core_top - $program_height) / $track) * $track}]
+set program [lindex $programs 0]
+place_macro -macro_name $program -location [list $program_x $program_y] -orientation R0
+puts "floorplan: $program program memory at $program_x $program_y"
+
+# Cut rows around the macros and insert taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 \
+  -halo_width_y 2
+
+# Place the pins on the south edge, grouped by interface
+# From west to east: test and BIST, results, credits, the clock, and the
+# input trunk, centred on the edge. Each group gets a fifth more than two
+# M5 tracks a pin.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set groups [list \
+  test [port_names {scan_en test_mode scan_in* scan_out* rst_n bist_start bist_done bist_fail*}] \
+  result [port_names {res_data* res_column* res_null res_last res_valid}] \
+  credit [port_names {in_credit res_credit}] \
+  clock [port_names {clk}] \
+  trunk [port_names {in_data* in_bytes* in_valid in_last in_prog in_prog_addr*}]]
+set widths {}
+set total 0.0
+foreach {group names} $groups {
+  set width [expr {[llength $names] * 2 * 0.048 * 1.2 + 0.5}]
+  dict set widths $group $width
+  set total [expr {$total + $width}]
+}
+set start [expr {$die_width / 2 - $total / 2}]
+if {$start < $free_left || $start + $total > $free_right} {
+  error "floorplan: the pins need more than the edge between the macro columns"
+}
+foreach {group names} $groups {
+  set end [expr {$start + [dict get $widths $group]}]
+  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $start $end]
+  puts [format "floorplan: %s pins from %.1f to %.1f um" $group $start $end]
+  set start $end
+}
+place_pins -hor_layers M4 -ver_layers M5 \
+  -exclude left:* -exclude right:* -exclude top:*
+
+write_db $out/1_floorplan.odb
+puts "floorplan: wrote $out/1_floorplan.odb"
