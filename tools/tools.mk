@@ -18,3 +18,11 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 # Simulator and equivalence check
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --threads $(THREADS)
+
+# Fail early where a tool is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool not found"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH) $(PNR) $(SIM) $(EQUIV) found"
