@@ -1,0 +1,87 @@
+# Top level pins
+
+set out $::env(OUT)
+read_db $out/1_floorplan.odb
+source $out/geometry.tcl
+
+# Sort the ports into interfaces by name
+set block [ord::get_db_block]
+set groups {
+  inner {clk rst_n s_axis_*}
+  south {m_axis_*}
+  west {hclk hresetn h* tck trst_n tms tdi tdo scan_clk test_mode scan_en scan_in* scan_out*}
+}
+set ports [dict create inner {} south {} west {}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side ""
+  foreach {edge patterns} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $edge
+        break
+      }
+    }
+    if {$side ne ""} break
+  }
+  if {$side eq ""} {
+    error "port $name belongs to no interface"
+  }
+  dict lappend ports $side $name
+}
+
+# Keep the clock and reset first, then bus bits in order
+proc ordered {names first} {
+  set front [lmap name $first {expr {$name in $names ? $name : [continue]}}]
+  set rest [lsort -dictionary [lmap name $names {expr {$name in $first ? [continue] : $name}}]]
+  concat $front $rest
+}
+
+# Put ports in a row along one edge, on the layers' tracks in turn.
+# Each pin is 0.2 um long and lies wholly inside the die, on the side given
+# by inward, because the notch edge is no edge of the die's bounding box.
+# Offsets and pitches are those of the kit's track script.
+proc place_row {names layers axis start step fixed inward} {
+  set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+  set count [llength $layers]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % $count}]]
+    set slot [expr {$index / $count}]
+    lassign [dict get $tracks $layer] offset pitch width
+    set along [expr {$start + $slot * [lindex $step [expr {$index % $count}]]}]
+    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set across [expr {$fixed + $inward * 0.1}]
+    if {$axis eq "x"} {
+      place_pin -pin_name $name -layer $layer -location [list $along $across] -pin_size [list $width 0.2]
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list $across $along] -pin_size [list 0.2 $width]
+    }
+    incr index
+  }
+}
+
+# Stream in, clock and reset on the notch edge, from the inner corner east
+set inner [ordered [dict get $ports inner] {clk rst_n}]
+place_row $inner {M5} x [expr {$notch_x + 3.0}] {0.192} $notch_y -1
+puts "pins: [llength $inner] ports on the inner edge"
+
+# Stream out on the south edge, in the vertical spine.
+# The spine is too narrow for one layer, so the pins alternate M5 and M7.
+set south [ordered [dict get $ports south] {}]
+set spine_centre [expr {($notch_x + [lindex $column_x 2]) / 2}]
+set south_span [expr {[llength $south] / 2 * 0.128}]
+place_row $south {M5 M7} x [expr {$spine_centre - $south_span / 2}] {0.096 0.128} 0.0 1
+puts "pins: [llength $south] ports on the south edge"
+
+# AHB-Lite, TAP and scan on the west edge, in the horizontal spine
+set west [ordered [dict get $ports west] {hclk hresetn}]
+set spine_centre [expr {([lindex $row_y 1] + $engine_height + [lindex $row_y 2]) / 2}]
+set west_span [expr {[llength $west] * 0.144}]
+place_row $west {M4} y [expr {$spine_centre - $west_span / 2}] {0.144} 0.0 1
+puts "pins: [llength $west] ports on the west edge"
+
+write_db $out/2_pins.odb
+write_def $out/2_pins.def
+puts "pins: wrote $out/2_pins.odb"
