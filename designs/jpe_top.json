@@ -91,7 +91,8 @@
       "+test=reset_fabric",
       "+test=reset_tap",
       "+test=reset_all"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/jpe_model.py",

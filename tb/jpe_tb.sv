@@ -743,6 +743,11 @@ module jpe_tb;
 
   task automatic stream_documents(input int first, input int last);
     stream_active = 1'b1;
+
+    // Align to the core clock first. A caller that last waited on the fabric clock can
+    // return just before a core edge, and a beat driven there is taken at that edge
+    // while the handshake below only looks at the next one, which sends it twice.
+    core_edge();
     for (int doc = first; doc <= last; doc++) begin
       stream_next_doc = doc;
       send_document(doc);
