@@ -9,11 +9,14 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include flow/engine/engine.mk
 -include flow/top/top.mk
+include ci.mk
+include checks/checks.mk
 
 .PHONY: help pictures
 
 help:
-	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-place pictures clean-engine"
+	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-cts"
+	@echo "  engine-groute engine-route engine-final engine-gds engine-views pictures clean-engine"
 
 # Layout pictures
 pictures: engine-picture
