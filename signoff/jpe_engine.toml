@@ -115,5 +115,5 @@ reason = "each scan chain ends in a lockup latch ahead of its scan_out pin"
 
 [files]
 synth = "build/jpe_engine/synth/jpe_engine.v"
-def = "build/jpe_engine/6_final.def"
-gds = "build/jpe_engine/6_final.gds"
+def = "build/jpe_engine/8_final.def"
+gds = "build/jpe_engine/8_final.gds"

@@ -3,7 +3,11 @@
 set period [get_property [get_clocks $port_clock] period]
 
 # Drivers and loads at the pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the driver out (port_drivers 0), because the
+# model would count it into every arc and the top adds its own.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Variation derates, wider on the macros with a typical view only

@@ -21,13 +21,24 @@ ENGINE_SYNTH_ENV := SYNTH_TOP=$(ENGINE) SYNTH_OUT=$(ENGINE_SYNTH_DIR) \
   SYNTH_DONT_USE="$(ENGINE_DONT_USE)" \
   SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" THREADS=$(THREADS)
 ENGINE_LAYOUT_ENV := OUT=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC) \
-  LIBS="$(LIBS_SS)" LEFS="$(LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIBS="$(LIBS_SS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LEFS="$(LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   DONT_USE="$(LAYOUT_DONT_USE)"
 STAGE := flow/common/stage.sh
 
-.PHONY: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-picture clean-engine
+# Scripts that every stage after placement reads
+ENGINE_TIMING_SCRIPTS := flow/common/corners.tcl flow/common/constraints.tcl flow/common/summary.tcl $(ENGINE_SDC_ALL)
 
-engine: engine-place
+# Hand-off views, one timing view a corner
+ENGINE_VIEWS := $(ENGINE_BUILD)/views
+ENGINE_LIBS_TT := $(call asap7_logic,LVT,TT) $(call asap7_seq,LVT,TT) $(call asap7_logic,SLVT,TT) $(MACRO_LIBS)
+ENGINE_FINAL := $(ENGINE_BUILD)/8_final
+ENGINE_GDS_ARGS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) \
+  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-cts engine-groute \
+  engine-route engine-final engine-gds engine-views engine-picture clean-engine
+
+engine: engine-gds engine-views
 
 engine-synth:
 	@$(STAGE) engine-synth $(ENGINE_BUILD) \
@@ -59,12 +70,65 @@ engine-place: engine-scan
 	  "$(ENGINE_BUILD)/4_place.odb $(ENGINE_BUILD)/4_place.def" -- \
 	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/place.tcl
 
-engine-picture: engine-place
+engine-cts: engine-place
+	@$(STAGE) engine-cts $(ENGINE_BUILD) \
+	  "flow/engine/cts.tcl $(ENGINE_TIMING_SCRIPTS) $(ENGINE_BUILD)/4_place.odb" \
+	  "$(ENGINE_BUILD)/5_cts.odb" -- \
+	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/cts.tcl
+
+engine-groute: engine-cts
+	@$(STAGE) engine-groute $(ENGINE_BUILD) \
+	  "flow/engine/groute.tcl $(ENGINE_TIMING_SCRIPTS) $(ENGINE_BUILD)/5_cts.odb" \
+	  "$(ENGINE_BUILD)/6_groute.odb" -- \
+	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/groute.tcl
+
+engine-route: engine-groute
+	@$(STAGE) engine-route $(ENGINE_BUILD) \
+	  "flow/engine/route.tcl $(ENGINE_TIMING_SCRIPTS) $(ENGINE_BUILD)/6_groute.odb" \
+	  "$(ENGINE_BUILD)/7_route.odb" -- \
+	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/route.tcl
+
+engine-final: engine-route
+	@$(STAGE) engine-final $(ENGINE_BUILD) \
+	  "flow/engine/final.tcl $(ENGINE_TIMING_SCRIPTS) $(ENGINE_BUILD)/7_route.odb" \
+	  "$(ENGINE_FINAL).odb $(ENGINE_FINAL).def $(ENGINE_FINAL).v $(ENGINE_FINAL).spef" -- \
+	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/final.tcl
+
+# The kit has no layout for the fakeram macros, so they stay black boxes
+engine-gds: engine-final
+	@$(STAGE) engine-gds $(ENGINE_BUILD) \
+	  "flow/common/gds.py $(ENGINE_FINAL).def" \
+	  "$(ENGINE_FINAL).gds" -- \
+	  python3 flow/common/gds.py --def $(ENGINE_FINAL).def --top $(ENGINE) $(ENGINE_GDS_ARGS) \
+	  --empty 'fakeram.*' --out $(ENGINE_FINAL).gds
+
+engine-views: engine-final
+	@$(STAGE) engine-abstract $(ENGINE_BUILD) \
+	  "flow/engine/abstract.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb" \
+	  "$(ENGINE_VIEWS)/jpe_engine.lef $(ENGINE_VIEWS)/jpe_engine_func.sdc $(ENGINE_VIEWS)/jpe_engine_scan.txt" -- \
+	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/abstract.tcl
+	@$(STAGE) engine-view-ss $(ENGINE_BUILD) \
+	  "flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb $(ENGINE_FINAL).spef" \
+	  "$(ENGINE_VIEWS)/jpe_engine_ss.lib" -- \
+	  env $(ENGINE_LAYOUT_ENV) VIEW_CORNER=ss LIBS="$(LIBS_SS)" $(PNR_RUN) flow/engine/views.tcl
+	@$(STAGE) engine-view-tt $(ENGINE_BUILD) \
+	  "flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb $(ENGINE_FINAL).spef" \
+	  "$(ENGINE_VIEWS)/jpe_engine_tt.lib" -- \
+	  env $(ENGINE_LAYOUT_ENV) VIEW_CORNER=tt LIBS="$(ENGINE_LIBS_TT)" $(PNR_RUN) flow/engine/views.tcl
+	@$(STAGE) engine-view-ff $(ENGINE_BUILD) \
+	  "flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb $(ENGINE_FINAL).spef" \
+	  "$(ENGINE_VIEWS)/jpe_engine_ff.lib" -- \
+	  env $(ENGINE_LAYOUT_ENV) VIEW_CORNER=ff LIBS="$(LIBS_FF)" $(PNR_RUN) flow/engine/views.tcl
+	@cp $(ENGINE_FINAL).v $(ENGINE_VIEWS)/jpe_engine.v
+	@cp $(ENGINE_FINAL).spef $(ENGINE_VIEWS)/jpe_engine.spef
+	@echo "engine-views: views in $(ENGINE_VIEWS)"
+
+engine-picture: engine-final
 	@$(STAGE) engine-picture $(ENGINE_BUILD) \
-	  "flow/common/picture.tcl $(ENGINE_BUILD)/4_place.def" \
-	  "$(ENGINE_BUILD)/jpe_engine_placed.png" -- \
-	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(ENGINE_BUILD)/4_place.def \
-	  IMAGE=$(ENGINE_BUILD)/jpe_engine_placed.png \
+	  "flow/common/picture.tcl $(ENGINE_FINAL).def" \
+	  "$(ENGINE_BUILD)/jpe_engine_final.png" -- \
+	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(ENGINE_FINAL).def \
+	  IMAGE=$(ENGINE_BUILD)/jpe_engine_final.png \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl
 
 clean-engine:

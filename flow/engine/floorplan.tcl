@@ -44,11 +44,17 @@ set program_height [expr {double([$program_master getHeight]) / $dbu}]
 # The core is as tall as a column of four window macros, so its width
 # follows from the area. Widths snap to 0.432 um, a common multiple of the
 # site width and the M5 track pitch, and heights to the 0.27 um rows.
+# Stacked macros stand 0.48 um apart, because each macro's lowest M4 pin
+# lies 48 nm above its edge, which breaks M4 spacing to the obstruction of
+# an abutting macro below.
 set utilization 0.62
 set row_height 0.27
 set width_grid 0.432
 set margin 1.08
-set core_height [expr {ceil(4 * $lane_height / $row_height) * $row_height}]
+set track 0.048
+set macro_gap 0.48
+set column_height [expr {4 * $lane_height + 3 * $macro_gap + $track}]
+set core_height [expr {ceil($column_height / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -63,7 +69,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Place the window macros in two columns with their pins facing inward
 # The two macros of one lane, one from each buffer, stand next to each
@@ -75,7 +81,6 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set track 0.048
 set west_x [expr {ceil($core_left / $track) * $track}]
 set east_x [expr {floor(($core_right - $lane_width) / $track) * $track}]
 set base_y [expr {ceil($core_bottom / $track) * $track}]
@@ -83,7 +88,7 @@ for {set index 0} {$index < 8} {incr index} {
   set buffer [expr {$index / 4}]
   set lane [expr {$index % 4}]
   set slot [expr {3 - (2 * ($lane % 2) + $buffer)}]
-  set y [expr {$base_y + $slot * $lane_height}]
+  set y [expr {$base_y + $slot * ($lane_height + $macro_gap)}]
   set name [lindex $lanes $index]
   if {$lane < 2} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY

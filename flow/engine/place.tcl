@@ -4,7 +4,7 @@ set out $::env(OUT)
 read_db $out/3_scan.odb
 source flow/common/timing.tcl
 source flow/common/constraints.tcl
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Set the target density from the area after the scan swap
 set block [ord::get_db_block]
