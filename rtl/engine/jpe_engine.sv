@@ -27,7 +27,9 @@ module jpe_engine
 
   input  logic                      scan_en,
   input  logic                      test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                scan_out
 );
 

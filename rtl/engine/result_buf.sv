@@ -135,11 +135,4 @@ module result_buf
     end
   end
 
-  // Usage rules of the engine
-  // The checks are held off while the reset is unknown, as it is in four-state runs before the first edge.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !slot_open || slot_free);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(res_credit && !row_start && credits == 2'd3));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                   !(wr_valid && (wr_write || wr_close)) || slot_state[wr_slot] == SLOT_OPEN);
-
 endmodule

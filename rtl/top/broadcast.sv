@@ -3,9 +3,11 @@
 module broadcast
   import jpe_pkg::*;
 #(
-  // Engines 5 and up take the south trunk, because the floorplan fills the
-  // south row last. All others take the west trunk.
-  parameter logic [NUM_ENGINES-1:0] SOUTH_TRUNK = {NUM_ENGINES{1'b1}} << 5
+  // Engines 5 and 6 (south-middle and south-east slots) take the south
+  // trunk, all others the west trunk. Engine 7 in the south-west slot is fed
+  // from the west, because its bus would otherwise fill the 12 um channel
+  // above engine 5.
+  parameter logic [NUM_ENGINES-1:0] SOUTH_TRUNK = NUM_ENGINES'(8'b0110_0000)
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,

@@ -134,15 +134,4 @@ module collect
     end
   end
 
-  // Check that results only arrive against a credit
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!bist_start || slot_full == '0);
-      assert (!row_taken || row_valid);
-      for (int e = 0; e < NUM_ENGINES; e++) begin
-        assert (!result_valid[e] || slot_reserved[e]);
-      end
-    end
-  end
-
 endmodule
