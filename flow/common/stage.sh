@@ -43,6 +43,12 @@ if [ $complete = 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# Only report a stale stage when asked to check
+if [ -n "${STAGE_CHECK:-}" ]; then
+  echo "$name: out of date"
+  exit 0
+fi
+
 # Run the stage and stamp it only on success
 rm -f "$stamp"
 echo "$name: running, log in $log"

@@ -1,0 +1,54 @@
+# Checks run on every landing
+
+RTL_ALL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/models/*.sv)) \
+  $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SIGNOFF := signoff
+CI_BUILD := build/ci
+CI_CASES := workload random directed_keys directed_offsets directed_stream limits
+CI_SOURCE_CHECKS := lock,design,bench,coverage
+
+.PHONY: ci lint bench early check-targets flow-ci model-check
+
+# Lint the whole design
+lint:
+	@echo "lint: $(words $(RTL_ALL)) files"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl --top-module jpe_top $(RTL_ALL)
+
+# Check the reference model, its own bad case and the committed cases
+model-check:
+	python3 model/jpe_model.py --self-test
+	@if python3 model/jpe_model.py --self-test-bad > $(CI_BUILD)/self-test-bad.log 2>&1; then \
+	  echo "model-check: the self-test passed a wrong expected value"; exit 1; \
+	else \
+	  echo "model-check: the self-test fails on a wrong expected value, as it must"; \
+	fi
+	python3 model/jpe_model.py --check $(addprefix tests/cases/,$(CI_CASES))
+	rm -rf $(CI_BUILD)/cases
+	python3 model/gen_cases.py --out $(CI_BUILD)/cases
+	@for case in $(CI_CASES); do \
+	  diff -r -q $(CI_BUILD)/cases/$$case tests/cases/$$case || { echo "model-check: $$case differs from its generator"; exit 1; }; \
+	done
+	@echo "model-check: committed cases equal the generator's"
+
+# Run the bench and the source checks through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_SOURCE_CHECKS) --out $(CI_BUILD)/bench
+
+# Hold each level's constraints to its limits on the placed design
+early: engine-place top-place
+	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_BUILD)/4_place.def --out $(CI_BUILD)/early_engine
+	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/early_top
+
+# Hold the placed design to the floorplan and scan targets
+check-targets: top-check
+
+# Build both levels as far as the flow goes
+flow-ci: engine top
+
+ci: | $(CI_BUILD)
+ci: lint model-check bench flow-ci early check-targets
+	@echo "ci: all checks passed"
+
+model-check: | $(CI_BUILD)
+$(CI_BUILD):
+	mkdir -p $@
