@@ -283,7 +283,12 @@ the same prefix and length, which the key order guarantees. Their key strings
 are contiguous, so in an object of up to four keys they span at most
 7 + 4 x 22 = 95 bytes from the first candidate's 8-byte boundary. Three
 32-byte verify reads, issued back to back, therefore cover every candidate.
-A key of up to four bytes is decided by prefix and length alone.
+
+A key of up to four bytes is decided by prefix and length alone, and its key
+string is never read. The entry's prefix must therefore equal the key's
+bytes, padded with zero bytes, as the encoding defines. An encoder that
+writes other prefix bytes for a short key gets a wrong match or a false
+null, and the block cannot detect it.
 
 Top units
 ~~~~~~~~~
@@ -346,20 +351,56 @@ credit counts and each engine announces its buffers again.
 Sizing
 ~~~~~~
 
-``NUM_ENGINES`` is set in ``jpe_pkg``, within 5 to 8, after the first
-synthesis. It is the value that brings the forecast placed cell count of the
-whole block nearest to 320,000. An engine's placed count is forecast as its
-synthesized count times 1.08 plus five hold buffers for each SRAM input pin,
-or taken from the engine's first placement. An engine has 856 SRAM input pins
-(74 on each ``fakeram_256x64`` and 264 on the ``fakeram7_64x256``), so the hold
-buffers add about 4,300 cells. With the planned 36,000 and 30,000 cells the
-forecast is about 377,700 cells at eight engines and 334,500 at seven, so on
-these estimates the rule would choose seven. The count is decided on the
-first synthesis figures. Throughput scales with it, and the floorplan script
-places whatever count the package sets.
+``NUM_ENGINES`` is set in ``jpe_pkg``, within 5 to 8. It is the value that
+brings the placed cell count of the whole block nearest to 320,000. An
+engine's placed count is forecast as its synthesized count times 1.08 plus
+five hold buffers for each SRAM input pin, or taken from the engine's first
+placement. An engine has 856 SRAM input pins (74 on each ``fakeram_256x64``
+and 264 on the ``fakeram7_64x256``), so the forecast adds 4,280 hold
+buffers. On the planned 36,000 and 30,000 cells the rule would have chosen
+seven engines (about 334,500 cells against 377,700 at eight).
 
-The first synthesis and first placement figures, and the decision taken from
-them, are recorded in the runs record.
+The measured counts choose eight on every basis, and ``NUM_ENGINES`` is 8.
+Synthesis of commit c9db9e5 gave 30,912 engine cells and 31,964 top cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 14 14 10 10
+
+   * - Basis
+     - Engine cells
+     - Top cells
+     - Seven engines
+     - Eight engines
+     - Nearest
+   * - Forecast from synthesis
+     - 37,665
+     - 34,521
+     - 298,176
+     - 335,841
+     - 8
+   * - Engine placement and top placement
+     - 33,089
+     - 42,573
+     - 274,196
+     - 307,285
+     - 8
+   * - Engine final layout and the same top placement
+     - 35,533
+     - 42,573
+     - 291,304
+     - 326,837
+     - 8
+
+The engine counts come from the engine's placement and final layout on the
+floorplan of commit 2199480, and the top count from the top placement with
+the credits registered at the engines, which used the earlier engine views.
+The top placement on the final engine views has 39,684 cells, which gives
+323,948 at eight engines and the same choice. From placement to final layout the engine grew
+by 2,444 cells, of which 380 are clock tree cells, so the forecast's 4,280
+hold buffers were too many. The runs record (First synthesis and the engine
+count) gives each run. Throughput scales with the count, and the floorplan
+script places whatever count the package sets.
 
 
 Cycle budget
@@ -416,7 +457,8 @@ The throughput goal is measured on the workload run of the testbench, with
 ``m_axis_tready`` held high. The testbench prints ``FIGURE beats_per_kcycle``
 and ``FIGURE engines``. The goal is at least 1,000 input beats accepted per
 1,000 core cycles, scaled to eight engines as beats_per_kcycle x 8 /
-engines.
+engines. The workload run measures 1,000 beats per 1,000 cycles at
+eight engines.
 
 
 Clocking
@@ -584,31 +626,44 @@ Engine outline
 ~~~~~~~~~~~~~~
 
 An engine is a rectangle at 62% starting utilization, counting its synthesized
-cells and its macros over its core area.
+cells and its macros over its core area. The floorplan script takes both
+areas from the netlist. The core is as tall as a column of four window
+macros with 0.48 um between stacked macros and one M4 track more, rounded up
+to whole 0.27 um rows, and its width follows from the area, rounded up to
+0.432 um (a common multiple of the site width and the M5 track pitch).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Area
-   * - Cells, estimated
-     - 5,000 um2
+     - Value
+   * - Cells, from the synthesized netlist
+     - 4,360 um2
    * - Window macros, 8 x 16.72 x 42.0 um
      - 5,618 um2
    * - Program macro, 33.25 x 46.8 um
      - 1,556 um2
-   * - Total at 62% utilization, 12,174 / 0.62
-     - 19,636 um2
-   * - Outline, 117 x 168 um
-     - 19,656 um2
+   * - Core at 62% utilization, 11,534 / 0.62
+     - 18,603 um2
+   * - Core height, 4 x 42.0 + 3 x 0.48 + 0.048, rounded to rows
+     - 169.56 um
+   * - Core width, 18,603 / 169.56, rounded up to 0.432 um
+     - 109.728 um
+   * - Die, with a 1.08 um margin on each side
+     - 111.888 x 171.72 um, 19,213 um2
 
-The height is four window macros (4 x 42.0 = 168 um). The window buffers stand
-as two columns of four macros on the engine's west and east edges, with their
-pins facing inward, which leaves 83.6 um of width for the logic and the
-program macro. The program macro sits on the edge away from the engine's
-pins, and the logic runs between the macro columns. These figures are
-recomputed from the first synthesis and will be updated then.
+Stacked macros stand 0.48 um apart because each window macro's lowest M4 pin
+lies 48 nm above its edge, and with abutting macros the wire from that pin
+broke M4 spacing to the macro below. The window macros stand in two columns
+of four on the engine's west and east edges, with their pins facing inward.
+Lanes 0 and 1 are in the west column and lanes 2 and 3 in the east column,
+and the two macros of a lane, one from each buffer, stand next to each other
+so that the lane's buffer select stays local. The program macro sits on the
+north edge, away from the engine's pins, and the logic runs between the
+macro columns. The pins are on the south edge between the columns, grouped
+from west to east as test and BIST, results, credits, the clock and the
+input trunk. The final layout holds 35,533 cells at 67.5% utilization.
 
 L outline
 ~~~~~~~~~
@@ -620,7 +675,15 @@ middle and east columns. The spines hold the top logic and meet at the inner
 corner, where the stream enters and where ``dispatch``, ``collect`` and the
 program staging register sit. ``ahb_regs`` and ``tap`` sit at the west end of
 the horizontal spine, and ``row_pack`` at the south end of the vertical one.
-All other channels are plain and 12 um wide, the specification's limit.
+All other channels are plain and at most 12 um wide, the specification's
+limit.
+
+The floorplan script sets the columns one engine width plus the 12 um
+channel, and then plus the 24 um vertical spine, apart. It sets the rows one
+engine height plus the 12 um channel, and then plus the 40 um horizontal
+spine, apart. Every position is rounded down to the 0.054 um site and the
+0.27 um row, so that no channel grows past 12 um. With the final engine
+outline of 111.888 x 171.72 um the regions are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -630,46 +693,47 @@ All other channels are plain and 12 um wide, the specification's limit.
      - x (um)
      - y (um)
    * - West, middle and east engine columns
-     - 0-117, 129-246, 270-387
+     - 0-111.888, 123.876-235.764, 259.740-371.628
      -
-   * - Channel between west and middle columns
-     - 117-129
+   * - Channel between west and middle columns (11.988 um)
+     - 111.888-123.876
      -
-   * - Vertical spine
-     - 246-270
-     - 0-348
+   * - Vertical spine (23.976 um)
+     - 235.764-259.740
+     - 0-355.32
    * - South, middle and north engine rows
      -
-     - 0-168, 180-348, 388-556
-   * - Channel between south and middle rows
+     - 0-171.72, 183.60-355.32, 395.28-567.0
+   * - Channel between south and middle rows (11.88 um)
      -
-     - 168-180
-   * - Horizontal spine
-     - 0-387
-     - 348-388
+     - 171.72-183.60
+   * - Horizontal spine (39.96 um)
+     - 0-371.628
+     - 355.32-395.28
    * - Notch (decompressor)
-     - 246-387
-     - 388-556
+     - 235.764-371.628
+     - 395.28-567.0
 
-The full rectangle is 387 x 556 um (3 x 117 + 12 + 24 by 3 x 168 + 12 + 40)
-and the notch is 141 x 168 um, so the L covers 215,172 - 23,688 = 191,484
-um2. The eight engines take 157,248 um2, which leaves about 34,200 um2 of
-spines and channels for the top's 30,000 cells (about 4,200 um2 at the
-engine's cell density). The spine widths are therefore set by wiring, not by
-cells.
+The full rectangle is 371.628 x 567.0 um and the notch is 135.864 x 171.72
+um, so the L covers 210,713 - 23,331 = 187,382 um2, against the 191,484 um2
+that the plan estimated. An earlier top floorplan on an engine abstract of
+112.32 um width covered 188,043 um2. The eight engines take 153,707 um2,
+which leaves 33,675 um2 of spines and channels, and the top's cells take
+6,570 um2 of it in the first placement on the final engine views. The spine
+widths are therefore set by wiring, not by cells.
 
 ::
 
-          x=0                  246 270     387
-      y=556 +-------+--+-------+
+          x=0                 235.8 259.7    371.6
+      y=567 +-------+--+-------+
             |  NW   |  |  NM   |  notch (decompressor)
-      y=388 +-------+--+-------+--v--------+
+    y=395.3 +-------+--+-------+--v--------+
             |   horizontal spine  stream in|
-      y=348 +-------+--+-------+---+-------+
+    y=355.3 +-------+--+-------+---+-------+
             |  MW   |  |  MM   |   |  ME   |
-      y=180 +-------+--+-------+   +-------+
+    y=183.6 +-------+--+-------+   +-------+
             |     south 12 um channel      |
-      y=168 +-------+--+-------+   +-------+
+    y=171.7 +-------+--+-------+   +-------+
             |  SW   |  |  SM   |   |  SE   |
         y=0 +-------+--+-------+-v-+-------+
                             stream out
@@ -714,6 +778,14 @@ plain channel because it carries the trunk to the south-row engines and the
 packed rows down to ``row_pack``, and it has the vertical layers M3, M5 and M7
 to itself.
 
+Each engine's returned credit is registered in a top flop in the channel
+beside the engine's pin, as the engine's output budget assumes. The
+south-west engine takes the west trunk, because on the south trunk its input
+wires filled the 12 um channel above the south-middle engine. No top
+placement has yet given a global route free of overflow, so these widths are
+not yet confirmed by a routed top (runs record, Top placement and its
+overflow).
+
 Pins
 ~~~~
 
@@ -721,7 +793,7 @@ The input stream, ``clk`` and ``rst_n`` enter on the inner edge where it meets
 the horizontal spine, just east of the inner corner and facing the
 decompressor. The output stream leaves on the south edge at the foot of the
 vertical spine, toward the projection sink. AHB-Lite, the TAP and the scan
-ports are on the west edge. The engine's pins are on one long edge. North-row
+ports are on the west edge. The engine's pins are on its south edge. North-row
 engines face their pins south onto the horizontal spine, middle-row engines
 face north onto it, and south-row engines face north onto the 12 um channel,
 which the vertical spine and the channel between the west columns feed.
@@ -739,20 +811,23 @@ Power grid and IR drop
 The power and ground bumps alternate on one 50 um grid over the whole L. Each
 rail's bumps then form a checkerboard of the 50 um sites, with the nearest
 bumps of one rail 70.7 um apart on the diagonal and 100 um apart along a row
-or column. The L holds 191,484 / 2,500 = 77 sites, about 38 for each rail.
-For analysis the sites are taken at (25 + 50i, 25 + 50j), which gives 79 sites
-inside the L, 40 for VDD (i + j even) and 39 for VSS. The grid is designed and
-signed off with this reading. A denser reading, with each rail on its own
-50 um grid, is used only if the customer confirms it.
+or column. The sites are taken at (25 + 50i, 25 + 50j) um, VDD where i + j
+is even and VSS where it is odd. The grid script keeps a site when its whole
+16 um pad lies inside the L, which gives 36 VDD and 35 VSS bumps on the
+current outline. The grid is designed and signed off with this reading. A
+denser reading, with each rail on its own 50 um grid, is used only if the
+customer confirms it.
 
 M9 straps run north to south and M8 straps east to west, each in a VDD and
 VSS pair under every column and row of bump sites, so that every bump lands on
 a strap of its own rail. The top's IR analysis feeds the grid at bump-sized
 points on the M9 straps. M7 straps take the supply down to each engine's M6
 straps and to the grid of the top's own logic. Inside an engine the grid is
-M1 and M2 rails along the cell rows with M5 and M6 straps, and its supply
-pins are on M6. Strap widths and pitches are set from the first top IR run
-and recorded in the runs record.
+M1 and M2 rails along the cell rows with M5 and M6 straps at a 4.32 um
+pitch, and its supply pins are on M6. At the top the M8 and M9 straps are
+1.6 um wide, in pairs 6.4 um apart every 25 um, and the M7 straps are
+0.544 um wide at a 10.8 um pitch. These widths are not yet checked, because
+the top's IR drop has not been run.
 
 The specification's IR limit is 3% per rail at 1.25 times peak load, so at
 peak load the static drop must stay at 3% / 1.25 = 2.4%. The drops of the two
@@ -764,3 +839,25 @@ activity. For IR each ``fakeram_256x64`` counts at least 3 mW and each
 covers the first, and 0.25 mW is added to the second. With every macro clocked
 in every cycle the macros draw at most 8 x (8 x 3.77 + 4.02) = 273 mW, and the
 clock gating in the wrappers lowers this to the accessed macros only.
+
+The engine's static drop on its workload activity is 0.276% on VDD and
+0.241% on VSS, within its 0.4% share. This figure is an estimate, because the
+macros' power is only what their Liberty and the added 0.25 mW state.
+The top's drop has not been measured yet.
+
+
+Known weaknesses
+----------------
+
+* The invariant assertions in ``dispatch``, ``collect`` and ``result_buf``
+  were removed in commit c9db9e5. Gate-level runs start from a random state,
+  and the assertions fired before the reset pipeline had cleared the counts
+  that they judged. The invariants (credit counts of 0 to 2, no credit taken
+  from a count of zero, no result without a reserved slot, no BIST start
+  while a result slot is full, and no write into a result slot that is not
+  open) are therefore checked only at the ports, by the bench's row order
+  and content checks.
+* A key of up to four bytes is matched on its prefix and length alone, so a
+  document whose prefix bytes differ from its key string is not detected.
+* Every timing and power figure on a path through a macro rests on the
+  typical-only fakeram views and is an estimate.

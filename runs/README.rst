@@ -1,0 +1,449 @@
+Runs
+====
+
+This folder keeps the table of the design's runs and a record of each run
+that decided something, failed runs included. Every figure comes from the
+files that the run wrote under ``build/``, which is not committed, so each
+record names the file that a figure was read from.
+
+Table of runs
+-------------
+
+The commit column names the commit whose RTL and scripts the run used. A run
+marked "work tree" was made with scripts that were committed later, or that
+are not committed yet. WNS and TNS are setup at SS. Hold is the worst hold
+slack at FF where the run timed FF, and at SS otherwise. Placement and
+synthesis figures use ideal clocks. Overflow is the global route's overflow
+in tracks, and DRC is the router's violation count. A dash means that the
+run did not measure the figure or that its file was not kept. The
+synthesis and layout runs come first, by level, and then the check, bench
+and sign-off runs, each group in the order in which its runs were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 7 17 7 8 7 8 6 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area or cells
+   * - Engine synthesis (`sizing <synthesis_and_sizing.rst>`_)
+     - c9db9e5
+     - engine
+     - synthesis
+     - -57.7
+     - -2,098.5
+     - --
+     - --
+     - --
+     - 30,912 cells, 11,381 um2 with macros
+   * - Top synthesis (`sizing <synthesis_and_sizing.rst>`_)
+     - c9db9e5, work tree
+     - top
+     - synthesis
+     - +33.6
+     - 0.0
+     - --
+     - --
+     - --
+     - 31,964 cells, engines as black boxes
+   * - Engine, first floorplan
+     - 604d564
+     - engine
+     - placement, early check passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 31,854 cells on rows
+   * - Engine, abutting macros (`engine route <engine_route.rst>`_)
+     - 604d564, work tree
+     - engine
+     - detailed route, 6 violations
+     - +9.7
+     - 0.0
+     - +7.2
+     - 0
+     - 6
+     - 34,175 cells
+   * - Engine, macros 0.48 um apart, earlier RTL
+     - 2199480, work tree
+     - engine
+     - routed, views for the top
+     - +20.2
+     - --
+     - +7.3
+     - --
+     - 0
+     - 36,017 cells, 19,288 um2 outline
+   * - Engine placement (`engine placement <engine_placement.rst>`_)
+     - 2199480
+     - engine
+     - placement, scan stitched
+     - -13.2
+     - -44.4
+     - --
+     - --
+     - --
+     - 33,089 cells, 65.7% utilization
+   * - Engine clock tree, same run
+     - 2199480
+     - engine
+     - clock tree and repair
+     - +22.2
+     - 0.0
+     - +6.9
+     - --
+     - --
+     - 35,079 cells
+   * - Engine global route, same run
+     - 2199480
+     - engine
+     - global route and repair
+     - +11.1
+     - 0.0
+     - +8.1
+     - 0
+     - --
+     - 35,533 cells
+   * - Engine final, same run (`engine route <engine_route.rst>`_)
+     - 2199480
+     - engine
+     - detailed route, fill, extraction
+     - +18.7
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 35,533 cells, 19,213 um2 outline
+   * - Top trial, density 0.75 (`top placement <top_placement.rst>`_)
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - +6.0
+     - 0.0
+     - +21.2
+     - 29,300
+     - --
+     - 40,374 cells
+   * - Top trial, density 0.35
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - -8.8
+     - -8.8
+     - +21.8
+     - 6,229
+     - --
+     - 41,388 cells
+   * - Top trial, density 0.25
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - -72.0
+     - -2,811.2
+     - +21.9
+     - 15,217
+     - --
+     - 42,169 cells
+   * - Top trial, no M2 to M7 supply via stack
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - +2.8
+     - 0.0
+     - +21.8
+     - 6,441
+     - --
+     - 41,098 cells
+   * - Top trial, soft blockages, density 0.35
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - -54.1
+     - -5,849.1
+     - +21.4
+     - 6,033
+     - --
+     - 42,132 cells
+   * - Top trial, soft blockages, density 0.55
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - +63.1
+     - 0.0
+     - +21.7
+     - 7,705
+     - --
+     - 41,313 cells
+   * - Top trial, south-west engine on the west trunk
+     - 6188a33, work tree
+     - top
+     - placement, global route
+     - +61.9
+     - 0.0
+     - +22.8
+     - 442
+     - --
+     - 41,911 cells
+   * - Top placement, first floorplan (`top placement <top_placement.rst>`_)
+     - 6188a33
+     - top
+     - placement, global route
+     - +39
+     - --
+     - --
+     - 6,383
+     - --
+     - --
+   * - Top placement, credits registered at the engines
+     - c9db9e5, work tree
+     - top
+     - placement, scan stitched, global route
+     - +22.8
+     - 0.0
+     - +27.7
+     - 2,346
+     - --
+     - 42,573 cells, 188,043 um2 L
+   * - Top trial, datapath bands
+     - c9db9e5, work tree
+     - top
+     - placement, global route
+     - -44.6
+     - -7,252.8
+     - +27.4
+     - 27
+     - --
+     - 40,210 cells
+   * - Top placement, bands on the final engine views
+     - c9db9e5, work tree
+     - top
+     - placement, scan stitched, global route
+     - +26.3
+     - 0.0
+     - +27.6
+     - 763
+     - --
+     - 39,684 cells, 187,382 um2 L
+   * - Top placement, later run of the same flow
+     - c9db9e5, work tree
+     - top
+     - placement, scan stitched, global route
+     - +56.9
+     - 0.0
+     - +27.2
+     - 60
+     - --
+     - 40,899 cells, 187,382 um2 L
+   * - Top layout to GDS
+     - in progress
+     - top
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine early check
+     - 604d564
+     - engine
+     - sign-off early check, PARTIAL, every check passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Top early check
+     - 6188a33
+     - top
+     - sign-off early check, FAIL on 2 of 25 exceptions
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Bench bring-up (`bench bring-up <bench_bringup.rst>`_)
+     - 5718385
+     - top
+     - bench on RTL, 1 of 10 runs pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Own checks
+     - db3f7e5
+     - both
+     - 5 of 7 checks pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 330,709 cells at 8 engines
+   * - Engine sign-off, earlier layout
+     - 2199480, work tree
+     - engine
+     - sign-off FAIL, 20 checks pass, 8 fail
+     - +20.2
+     - --
+     - +7.3
+     - --
+     - 0
+     - 31,557 cells synthesized
+   * - Engine equivalence check, earlier layout
+     - 8a1ee91, work tree
+     - engine
+     - inconclusive after 410 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine equivalence check, rebuilt engine
+     - 8a1ee91, work tree
+     - engine
+     - equivalent, 26 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 37,014 cells
+   * - Top equivalence check, placed netlist
+     - 8a1ee91, work tree
+     - top
+     - equivalent, 14 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Bench check in sign-off (`bench bring-up <bench_bringup.rst>`_)
+     - 918f5f9
+     - top
+     - bench on RTL, 10 of 10 runs pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Top coverage and mutants (`mutants <mutants_base_run.rst>`_)
+     - 918f5f9, work tree
+     - top
+     - coverage passes, mutants base run fails
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine gate-level runs from random states (`gate-level <gate_level_start.rst>`_)
+     - 918f5f9, work tree
+     - engine
+     - 0 of 20 runs pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Top mutants, macro wrappers kept (`mutants <mutants_base_run.rst>`_)
+     - c9db9e5, work tree
+     - top
+     - mutants base run fails
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine sign-off (`engine sign-off <engine_signoff.rst>`_)
+     - c9db9e5
+     - engine
+     - sign-off FAIL, open items listed
+     - +23.3
+     - --
+     - +7.4
+     - --
+     - 0
+     - 35,533 cells placed
+   * - Top sign-off
+     - in progress
+     - top
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+Records
+-------
+
+* `First synthesis and the engine count <synthesis_and_sizing.rst>`_
+* `Engine placement <engine_placement.rst>`_
+* `Engine route and the macro spacing <engine_route.rst>`_
+* `Top placement and its overflow <top_placement.rst>`_ (in progress)
+* `Bench bring-up <bench_bringup.rst>`_
+* `Gate-level runs from a random start state <gate_level_start.rst>`_
+* `Mutants base run <mutants_base_run.rst>`_ (open)
+* `Engine sign-off <engine_signoff.rst>`_
+
+Pictures
+--------
+
+The pictures are generated files. Each is drawn by a make target of the
+flow and then reduced to half its width by ``runs/shrink_picture.py``, which
+averages blocks of pixels and writes a palette PNG, so that the copies here
+stay under 300 KB. The congestion map is small enough to be copied as it is.
+To renew a picture, run its target and then the script, for example::
+
+    make engine-picture
+    python3 runs/shrink_picture.py build/jpe_engine/jpe_engine_final.png runs/engine_final.png
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Content
+     - Generated by
+   * - ``engine_placed.png``
+     - Engine placement of the first floorplan, with abutting window macros
+     - ``make engine-picture`` at commit 604d564, reduced
+   * - ``engine_final.png``
+     - Engine final layout, macros 0.48 um apart
+     - ``make engine-picture``, reduced
+   * - ``top_placed.png``
+     - Top placement of the first floorplan (the run with 6,383 tracks of
+       overflow)
+     - ``make top-picture`` at commit 6188a33, reduced
+   * - ``top_congestion_placed.png``
+     - Congestion map of the top placement on the final engine views, with
+       763 tracks of overflow
+     - ``make top-route-estimate``, copied
+
+Sign-off record
+---------------
+
+``runs/signoff.csv`` holds the main figures of each level as the sign-off
+command recorded them with ``--record``. The sign-off command's record check
+compares every later run with it. The file is written only by that command
+and is committed as written.
