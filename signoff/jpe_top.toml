@@ -21,7 +21,7 @@ sdc = ["constraints/top/shift.sdc"]
 [[macro]]
 name = "jpe_engine"
 lef = "build/jpe_top/views/jpe_engine.lef"
-gds = "build/jpe_engine/6_final.gds"
+gds = "build/jpe_engine/8_final.gds"
 lib = { slow = "build/jpe_top/views/jpe_engine_ss.lib", typical = "build/jpe_top/views/jpe_engine_tt.lib", fast = "build/jpe_top/views/jpe_engine_ff.lib" }
 
 # Macros inside the engine, with the project's own models

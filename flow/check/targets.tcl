@@ -334,6 +334,11 @@ if {$level eq "top"} {
   set wrong {}
   set counts {}
   set corner_distance 0.0
+
+  # Take a pin within 0.2 um of the notch edge as on it.
+  # The router counts the notch as an obstruction, so the flow stands the
+  # inner edge's pins back from it by the M5 spacing to wide metal.
+  set notch_reach [expr {round(0.2 * $::dbu)}]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -354,7 +359,7 @@ if {$level eq "top"} {
         set edge east
       } elseif {[$box yMax] >= [$die yMax]} {
         set edge north
-      } elseif {([$box yMax] == $notch_y && [$box xMin] >= $notch_x) || ([$box xMax] == $notch_x && [$box yMin] >= $notch_y)} {
+      } elseif {([$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_reach && [$box xMin] >= $notch_x) || ([$box xMax] <= $notch_x && [$box xMax] >= $notch_x - $notch_reach && [$box yMin] >= $notch_y)} {
         set edge inner
         set corner_distance [expr {max($corner_distance, [microns [expr {abs([$box xMin] - $notch_x) + abs([$box yMin] - $notch_y)}]])}]
       } else {
@@ -373,47 +378,9 @@ if {$level eq "top"} {
 }
 
 # Trace the scan chains from their scan_in ports.
-# A chain runs through scan flops (SI in), lockup latches (D in), buffers,
-# inverters and, at the top, through an engine from scan_in to scan_out of
-# the same index, whose length is the engine's own chain length.
-proc next_stop {net} {
-  set stops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[$master isBlock] && [string match scan_in* $pin]} {
-      lappend stops [list block $iterm]
-    } elseif {$pin eq "SI"} {
-      lappend stops [list flop $iterm]
-    } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
-      lappend stops [list latch $iterm]
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend stops {*}[next_stop [$output getNet]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend stops [list port $bterm]
-    }
-  }
-  return $stops
-}
-
-proc driven_output {inst names} {
-  foreach name $names {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
+# At the top, each engine on a chain counts with the length of its own
+# chain of the same index, from the engine's chain file.
+source flow/common/scan_trace.tcl
 
 # Find the cell that drives a net, looking through buffers and inverters
 proc source_cell {net} {
@@ -443,52 +410,31 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {!$stitched} {
-  puts [format "NOTE %-22s %s" "scan chains" "none stitched: every scan_out port is tied, so balance is not checked"]
+if {[info exists ::env(SCAN_STAGE)] && $::env(SCAN_STAGE) eq "before"} {
+  puts [format "NOTE %-22s %s" "scan chains" "not judged: this database is from before the chains are stitched"]
+} elseif {!$stitched} {
+  result 0 "scan chains" "none stitched: every scan_out port is tied"
 } else {
+  set engine_lengths [dict create]
+  if {[info exists ::env(ENGINE_CHAINS)]} {
+    set engine_lengths [scan_read_lengths $::env(ENGINE_CHAINS)]
+    puts "targets: engine chains [join [lmap {index length} $engine_lengths {format "%s:%s" $index [lindex $length 0]}] { }]"
+  }
   set lengths {}
   set broken {}
-  set engine_length [expr {[info exists ::env(ENGINE_CHAIN)] ? $::env(ENGINE_CHAIN) : ""}]
-  foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-    set name [$bterm getName]
-    if {![string match scan_in* $name] || [$bterm getIoType] ne "INPUT"} continue
-    set net [$bterm getNet]
-    set flops 0
-    set ended ""
-    for {set guard 0} {$guard < 100000 && $ended eq ""} {incr guard} {
-      set stops [next_stop $net]
-      if {[llength $stops] != 1} {
-        set ended "breaks after $flops flops ([llength $stops] next stops)"
-        break
-      }
-      lassign [lindex $stops 0] kind object
-      switch $kind {
-        port {
-          set ended [$object getName]
-        }
-        flop {
-          incr flops
-          set net [driven_output [$object getInst] {QN Q}]
-        }
-        latch {
-          set net [driven_output [$object getInst] {Q}]
-        }
-        block {
-          if {$engine_length eq ""} {
-            set ended "passes an engine whose chain length is not given (ENGINE_CHAIN)"
-            break
-          }
-          incr flops $engine_length
-          set index [string map {scan_in scan_out} [[$object getMTerm] getName]]
-          set net [driven_output [$object getInst] [list $index]]
-        }
-      }
-      if {$net eq "NULL" && $ended eq ""} {
-        set ended "breaks after $flops flops (open output)"
-      }
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+      lappend names [$bterm getName]
     }
+  }
+  foreach name [lsort -dictionary $names] {
+    lassign [scan_trace $block $name $engine_lengths] flops inversions ended elements
+    set engines [llength [lsearch -all -index 0 $elements block]]
     if {![string match scan_out* $ended]} {
       lappend broken "$name $ended"
+    } elseif {$level eq "top" && $engines != 1} {
+      lappend broken "$name passes $engines engines, not one"
     } else {
       dict set lengths $name $flops
     }

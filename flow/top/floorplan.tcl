@@ -46,10 +46,13 @@ proc snap {value step} {
 # Lay out columns and rows around the spines.
 # Columns have a 12 um channel and the 24 um vertical spine between them,
 # rows the 12 um channel and the 40 um horizontal spine. Positions are
-# rounded down to the site, so that no channel grows past 12 um.
+# rounded down, so that no channel grows past 12 um. Columns go by 0.432 um,
+# the least common multiple of the site and the M5 pitch (0.048 um), so
+# that the engines' M5 pins stand on the top's tracks in R0 and MX.
+set column_step 0.432
 set column_x [list 0.0]
-lappend column_x [snap [expr {$engine_width + 12.0}] $site_width]
-lappend column_x [snap [expr {[lindex $column_x 1] + $engine_width + 24.0}] $site_width]
+lappend column_x [snap [expr {$engine_width + 12.0}] $column_step]
+lappend column_x [snap [expr {[lindex $column_x 1] + $engine_width + 24.0}] $column_step]
 set row_y [list 0.0]
 lappend row_y [snap [expr {$engine_height + 12.0}] $row_height]
 lappend row_y [snap [expr {[lindex $row_y 1] + $engine_height + 40.0}] $row_height]

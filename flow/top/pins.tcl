@@ -41,18 +41,32 @@ proc ordered {names first} {
 # Put ports in a row along one edge, on the layers' tracks in turn.
 # Each pin is 0.2 um long and lies wholly inside the die, on the side given
 # by inward, because the notch edge is no edge of the die's bounding box.
-# Offsets and pitches are those of the kit's track script.
-proc place_row {names layers axis start step fixed inward} {
-  set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+# The router counts the notch as an obstruction, so a pin on its edge
+# stands back by GAP um, more than the M5 spacing to wide metal (0.072 um).
+# A pin that would fall within 0.5 um of a span in AVOID moves on to the
+# next place on its layer. Offsets and pitches are those of the kit's
+# track script.
+proc place_row {names layers axis start step fixed inward {gap 0.0} {avoid {}}} {
+  set tracks {M3 {0.009 0.036 0.018} M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
   set count [llength $layers]
+  set next [lrepeat $count $start]
   set index 0
   foreach name $names {
-    set layer [lindex $layers [expr {$index % $count}]]
-    set slot [expr {$index / $count}]
+    set lane [expr {$index % $count}]
+    set layer [lindex $layers $lane]
     lassign [dict get $tracks $layer] offset pitch width
-    set along [expr {$start + $slot * [lindex $step [expr {$index % $count}]]}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
-    set across [expr {$fixed + $inward * 0.1}]
+    while 1 {
+      set along [expr {$offset + round(([lindex $next $lane] - $offset) / $pitch) * $pitch}]
+      lset next $lane [expr {[lindex $next $lane] + [lindex $step $lane]}]
+      set clear 1
+      foreach {low high} $avoid {
+        if {$along > $low - 0.5 && $along < $high + 0.5} {
+          set clear 0
+        }
+      }
+      if {$clear} break
+    }
+    set across [expr {$fixed + $inward * (0.1 + $gap)}]
     if {$axis eq "x"} {
       place_pin -pin_name $name -layer $layer -location [list $along $across] -pin_size [list $width 0.2]
     } else {
@@ -64,15 +78,27 @@ proc place_row {names layers axis start step fixed inward} {
 
 # Stream in, clock and reset on the notch edge, from the inner corner east
 set inner [ordered [dict get $ports inner] {clk rst_n}]
-place_row $inner {M5} x [expr {$notch_x + 3.0}] {0.192} $notch_y -1
+place_row $inner {M5} x [expr {$notch_x + 3.0}] {0.192} $notch_y -1 0.1
 puts "pins: [llength $inner] ports on the inner edge"
 
-# Stream out on the south edge, in the vertical spine.
-# The spine is too narrow for one layer, so the pins alternate M5 and M7.
+# Stream out on the south edge, in the vertical spine, from its west side.
+# The spine is too narrow for one layer, so the pins alternate M5 and M3.
+# Pins keep clear of the M7 supply straps that cross the spine, whose via
+# stacks reach down to the rails, so M7 itself is no pin layer here. The
+# straps stand where grid.tcl lays them: 0.544 um wide, VDD from 2.0 um and
+# VSS from 7.4 um, every 10.8 um.
 set south [ordered [dict get $ports south] {}]
-set spine_centre [expr {($notch_x + [lindex $column_x 2]) / 2}]
-set south_span [expr {[llength $south] / 2 * 0.128}]
-place_row $south {M5 M7} x [expr {$spine_centre - $south_span / 2}] {0.096 0.128} 0.0 1
+set straps {}
+foreach first {2.0 7.4} {
+  for {set x $first} {$x < $die_width} {set x [expr {$x + 10.8}]} {
+    lappend straps $x [expr {$x + 0.544}]
+  }
+}
+place_row $south {M5 M3} x [expr {$notch_x + 1.0}] {0.096 0.072} 0.0 1 0.0 $straps
+set last [$block findBTerm [lindex $south end]]
+if {[[$last getBBox] xMax] > [lindex $column_x 2] * [$block getDbUnitsPerMicron] - 500} {
+  error "pins: the stream-out pins run past the vertical spine"
+}
 puts "pins: [llength $south] ports on the south edge"
 
 # AHB-Lite, TAP and scan on the west edge, in the horizontal spine

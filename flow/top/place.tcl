@@ -1,7 +1,7 @@
 # Top level placement
 
 set out $::env(OUT)
-read_db $out/3_grid.odb
+read_db $out/3_scan.odb
 source flow/common/timing.tcl
 source flow/common/constraints.tcl
 
@@ -14,17 +14,18 @@ set dbu [$block getDbUnitsPerMicron]
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "jpe_engine"} {
-    lappend engines [$inst getBBox]
+    lappend engines $inst
   }
 }
+set engine_boxes [lmap inst $engines {$inst getBBox}]
 
 # Keep logic out of the plain channels.
 # Each channel carries the pins of the engines beside it, and global
 # routing overflows there once the placer fills it with flops, so soft
 # blockages send the logic to the spines.
 set channels 0
-foreach first $engines {
-  foreach second $engines {
+foreach first $engine_boxes {
+  foreach second $engine_boxes {
     set gap_x [expr {([$second xMin] - [$first xMax]) / double($dbu)}]
     set gap_y [expr {([$second yMin] - [$first yMax]) / double($dbu)}]
     if {$gap_x > 0 && $gap_x <= 12.0 && [$second yMin] == [$first yMin]} {
@@ -41,18 +42,275 @@ foreach first $engines {
 }
 puts "place: soft blockages over $channels channel sections"
 
+# Keep logic out of the top 60 um of the vertical spine.
+# The south trunk and the results of the five northern engines run down
+# it from the inner corner, and once the clock tree is in, they and the
+# wiring of cells placed there overfill its vertical tracks.
+source $out/geometry.tcl
+set spine_foot [expr {[lindex $row_y 1] + $engine_height - 60.0}]
+create_blockage -soft -region [list $notch_x $spine_foot [lindex $column_x 2] [expr {[lindex $row_y 1] + $engine_height}]]
+
+# Find the flops of one register by name, as bit and instance pairs
+# taken from the bits FIRST to LAST of its flattened vector
+proc register_bits {block pattern first last} {
+  set bits {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      if {$index >= $first && $index <= $last} {
+        lappend bits [list [expr {$index - $first}] $inst]
+      }
+    }
+  }
+  return $bits
+}
+
+# Return the output pin that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Fix a register's flops in a band of rows, bit 0 to the west, for global
+# placement, with PITCH um of row for each flop. Returns the band's height
+# in um. A pitch of 1.4 um fills the rows with the 1.35 um flops. With
+# 2.8 um, the gate that drives each flop's D input alone (its load mux)
+# and the inverter on its QN output are fixed beside it, so that a bus
+# reaches every band that it feeds at the bit's own place.
+proc place_band {bits left width top {pitch 1.4}} {
+  global dbu datapath
+  set count [llength $bits]
+  set rows [expr {int(ceil($count * $pitch / $width))}]
+  foreach entry $bits {
+    lassign $entry index inst
+    set x [expr {$left + ($index + 0.5) * $width / $count}]
+    set y [expr {$top - ($index % $rows + 1) * 0.27}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend datapath $inst
+    if {$pitch < 2.8} continue
+    set net [[$inst findITerm D] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set gate [$driver getInst]
+    if {[[$gate getMaster] isBlock] || [string match SDF* [[$gate getMaster] getName]]} continue
+    $gate setLocation [expr {round(($x + 1.4) * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus FIRM
+    lappend datapath $gate
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+        $load setLocation [expr {round(($x + 2.05) * $dbu)}] [expr {round($y * $dbu)}]
+        $load setPlacementStatus FIRM
+        lappend datapath $load
+        break
+      }
+    }
+  }
+  return [expr {$rows * 0.27}]
+}
+set datapath {}
+
+# Lay the input pipeline out as a datapath under the notch.
+# The stream enters east of the inner corner, and its 256-bit stages
+# (stream_rx, the program staging register, dispatch and both trunks)
+# stand in bands there, so that the buses run straight from stage to
+# stage and only the west trunk crosses the horizontal spine westward.
+set top [expr {$notch_y - 2.0}]
+foreach {pattern first last} {
+  u_stream_rx.skid_data* 0 255
+  u_stream_rx.beat_data* 0 255
+  u_prog_cdc.staging* 0 255
+  u_dispatch.out_data* 0 255
+  u_broadcast.trunk_data* 0 255
+  u_broadcast.trunk_data* 256 511
+} {
+  set height [place_band [register_bits $block $pattern $first $last] [expr {$notch_x + 2.0}] 100.0 $top]
+  set top [expr {$top - $height - 1.35}]
+}
+puts [format "place: input datapath in the spine from y %.1f to %.1f um" $top [expr {$notch_y - 2.0}]]
+set datapath_bottom $top
+
+# Stand the output stage over the stream-out pins at the foot of the
+# vertical spine. m_axis_tready enables all of it with 300 ps left after
+# the sink's budget, and the data flops drive the pins within the same
+# budget, so neither may stretch up the spine after the collection logic.
+# Each flop keeps its load mux beside it, or every data, feedback and
+# enable wire crosses the band's edge.
+set spine_left [expr {$notch_x + 2.5}]
+set spine_right [expr {[lindex $column_x 2] - 2.5}]
+set bottom 1.35
+foreach pattern {u_row_pack.m_axis_tdata* u_row_pack.skid_data*} {
+  set bits [register_bits $block $pattern 0 255]
+  set height [expr {ceil([llength $bits] * 2.8 / ($spine_right - $spine_left)) * 0.27}]
+  place_band $bits $spine_left [expr {$spine_right - $spine_left}] [expr {$bottom + $height}] 2.8
+  set bottom [expr {$bottom + $height + 0.54}]
+}
+puts [format "place: output stage in the vertical spine from y 1.4 to %.1f um" $bottom]
+
+# Put every engine's input registers in a band over its data pins, 30 um
+# wider than the pins. Each flop keeps its load mux and inverter beside it.
+# The bands of one column stand together at the middle of the horizontal
+# spine, north-row engine first, so that each trunk bit meets them at one
+# place and stays one net: bands at the two edges of the spine, or muxes
+# left free, split each trunk bit into a buffered branch for each band.
+# The buses of the outer south-row engines run north to south on M7 over
+# the middle-row engines and drop into the 12 um channel at the pins. The
+# south engine beside the vertical spine is fed from the channel instead,
+# because every bus bound west crosses its column's spine section.
+set spine_bottom [expr {[lindex $row_y 1] + $engine_height + 2.0}]
+set spine_top [expr {$notch_y - 2.0}]
+set held_engines {}
+set columns [dict create]
+foreach inst $engines {
+  regexp {\[(\d+)\\?\]} [$inst getName] -> engine
+  set pin_left Inf
+  set pin_right -Inf
+  foreach iterm [$inst getITerms] {
+    if {[string match in_data* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set pin_left [expr {min($pin_left, [$box xMin] / double($dbu))}]
+      set pin_right [expr {max($pin_right, [$box xMax] / double($dbu))}]
+    }
+  }
+  set engine_box [$inst getBBox]
+  set band_left [expr {max($pin_left - 15.0, [$engine_box xMin] / double($dbu) + 2.0)}]
+  set band_right [expr {min($pin_right + 15.0, [$engine_box xMax] / double($dbu) - 2.0)}]
+  set width [expr {$band_right - $band_left}]
+  set bits [register_bits $block u_broadcast.engine_data* [expr {256 * $engine}] [expr {256 * $engine + 255}]]
+  set height [expr {ceil([llength $bits] * 2.8 / $width) * 0.27}]
+  set engine_y [expr {[$engine_box yMin] / double($dbu)}]
+  set beside_spine [expr {abs([$engine_box xMax] / double($dbu) - $notch_x) < 1.0}]
+  if {$engine_y >= $notch_y - 1.0} {
+    set rank 0
+  } elseif {$engine_y >= [lindex $row_y 1] - 1.0} {
+    set rank 2
+  } elseif {$beside_spine} {
+    set rank channel
+  } else {
+    set rank 1
+    lappend held_engines $inst
+  }
+  set entry [list $rank $engine $bits $band_left $band_right $height $pin_right]
+  if {$rank eq "channel"} {
+    set top [expr {ceil(([$engine_box yMax] / double($dbu) + 2.0) / 0.27) * 0.27 + 0.27 + $height}]
+    dict lappend columns channel_$engine [list $top $entry]
+  } else {
+    dict lappend columns [$engine_box xMin] [list 0 $entry]
+  }
+}
+
+# Stack each column's bands about the middle of the spine, below the
+# input datapath where they share its width
+foreach {column entries} $columns {
+  set entries [lsort -index {1 0} $entries]
+  if {[string match channel_* $column]} {
+    set top [lindex $entries 0 0]
+  } else {
+    set stack 0.0
+    foreach item $entries {
+      set stack [expr {$stack + [lindex $item 1 5] + 0.54}]
+    }
+    set top [expr {ceil((($spine_top + $spine_bottom + $stack) / 2) / 0.27) * 0.27}]
+    set first [lindex $entries 0 1]
+    if {[lindex $first 4] > $notch_x && [lindex $first 3] < $notch_x + 102.0} {
+      set top [expr {min($top, floor(($datapath_bottom - 0.27) / 0.27) * 0.27)}]
+    }
+  }
+  foreach item $entries {
+    lassign [lindex $item 1] rank engine bits band_left band_right height pin_right
+    place_band $bits $band_left [expr {$band_right - $band_left}] $top 2.8
+    foreach pattern {u_broadcast.engine_bytes* u_broadcast.engine_prog_address*} {
+      place_band [register_bits $block $pattern [expr {6 * $engine}] [expr {6 * $engine + 5}]] \
+        [expr {$pin_right - 2.0}] 4.0 [expr {$top - $height - 0.27}]
+    }
+    puts [format "place: engine %d input registers from x %.1f to %.1f um, y %.1f to %.1f um" \
+      $engine $band_left $band_right [expr {$top - $height}] $top]
+    set top [expr {$top - $height - 0.54}]
+  }
+}
+
+# Keep repairs off the input nets of the south-row engines fed from the
+# horizontal spine. Each runs from its flop there over a middle-row engine
+# on M7, where no buffer can stand, and a buffer placed beside the engine
+# would pull the net into the spines.
+set held_nets {}
+foreach inst $held_engines {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![string match in_* [[$iterm getMTerm] getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set cell [[$driver getInst] getMaster]
+    set nets [list $net]
+    if {[regexp {^(INV|BUF)} [$cell getName]]} {
+      set input [lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+      set flop [driver_of [$input getNet]]
+      if {$flop eq "NULL" || ![string match SDFH* [[[$flop getInst] getMaster] getName]]} continue
+      lappend nets [$input getNet]
+    } elseif {![string match SDFH* [$cell getName]]} {
+      continue
+    }
+    foreach held $nets {
+      set_dont_touch [get_nets [$held getName]]
+      lappend held_nets [$held getName]
+    }
+  }
+}
+puts "place: [llength $held_nets] input nets of [llength $held_engines] south-row engines kept unbuffered"
+
 # Place the cells in the spines
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Free the datapath for legalization and repair
+foreach inst $datapath {
+  $inst setPlacementStatus PLACED
+}
+
+# Stitch the scan chains by place.
+# The held nets are released while the chains join their flops' outputs.
+unset_dont_touch [get_nets $held_nets]
+source flow/top/stitch.tcl
+set_dont_touch [get_nets $held_nets]
+
+# Put each engine's first credit flop in the channel beside its in_credit pin
+set credit_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_dispatch\.credit_at_engine\\?\[(\d+)\\?\]} [$inst getName] -> index]} continue
+  set engine_inst [lindex $engines $index]
+  set pin_box [[$engine_inst findITerm in_credit] getBBox]
+  set engine_box [$engine_inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMax] >= [$engine_box yMax]} {
+    set y [expr {[$engine_box yMax] + round(3.0 * $dbu)}]
+  } else {
+    set y [expr {[$engine_box yMin] - round(3.3 * $dbu)}]
+  }
+  $inst setLocation $x $y
+  lappend credit_flops $inst
+}
+if {[llength $credit_flops] != [llength $engines]} {
+  error "place: found [llength $credit_flops] credit flops for [llength $engines] engines"
+}
+puts "place: [llength $credit_flops] credit flops beside their engines"
+
+# Buffer the ports and repair slew, capacitance and fanout.
+# The scan enable gets its buffer tree here, from its port to every scan
+# flop and engine.
 estimate_parasitics -placement
 buffer_ports
 repair_design
+detailed_placement
+foreach inst $credit_flops {
+  $inst setPlacementStatus FIRM
+}
 
 # Repair setup ahead of the clock tree.
 # Dispatch's engine select enables every trunk flop of the broadcast, and
 # placement alone leaves that fanout short of the core period.
-detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
@@ -114,6 +372,11 @@ puts $summary
 set channel [open $out/4_place_summary.txt w]
 puts -nonewline $channel $summary
 close $channel
+
+# Write the scan chain definition
+set lengths [scan_write_chains $block $out/jpe_top_scan_chains.txt $engine_lengths \
+  "Scan chains of jpe_top, written by flow/top/place.tcl after stitching"]
+puts "place: chain lengths [lsort -integer -unique $lengths], wrote $out/jpe_top_scan_chains.txt"
 
 write_db $out/4_place.odb
 write_def $out/4_place.def

@@ -12,14 +12,16 @@ TOP_SYNTH_SOURCES := $(filter-out rtl/lib/clock_gate.sv,$(TOP_RTL)) flow/common/
 TOP_SDC := constraints/top/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/top/*.sdc)
 
-# Engine abstract and timing views, from the engine's placed database
-ENGINE_DB := $(ENGINE_BUILD)/4_place.odb
+# Engine abstract, timing views and chain definition, from the engine's
+# final layout
 ENGINE_VIEW_LEF := $(TOP_VIEWS)/jpe_engine.lef
 ENGINE_VIEW_SS := $(TOP_VIEWS)/jpe_engine_ss.lib
 ENGINE_VIEW_TT := $(TOP_VIEWS)/jpe_engine_tt.lib
 ENGINE_VIEW_FF := $(TOP_VIEWS)/jpe_engine_ff.lib
-ENGINE_VIEW_LIBS_TT := $(call asap7_logic,LVT,TT) $(call asap7_seq,LVT,TT) $(call asap7_logic,SLVT,TT) $(MACRO_LIBS)
-ENGINE_VIEW_ENV := OUT=$(TOP_BUILD) ENGINE_DB=$(ENGINE_DB) ENGINE_SDC=$(ENGINE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)"
+ENGINE_CHAINS := $(TOP_VIEWS)/jpe_engine_scan.txt
+ENGINE_GDS := $(ENGINE_FINAL).gds
+TOP_GDS_ARGS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) $(ENGINE_VIEW_LEF) \
+  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(ENGINE_GDS)
 
 # Settings passed to each stage
 TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_SYNTH_DIR) \
@@ -27,17 +29,22 @@ TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_SYNTH_DIR) \
   SYNTH_RESETS="rst_n hresetn trst_n" SYNTH_EFFORT=high \
   SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
   SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" THREADS=$(THREADS)
-TOP_LAYOUT_ENV := OUT=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) DONT_USE="$(DONT_USE)" \
-  LIBS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" PLATFORM_DIR=$(PLATFORM_DIR)
+TOP_LAYOUT_ENV := OUT=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) DONT_USE="$(LAYOUT_DONT_USE)" \
+  LIBS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIBS_SS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LIBS_FF="$(LIBS_FF) $(ENGINE_VIEW_FF)" ENGINE_CHAINS=$(ENGINE_CHAINS)
 
-TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-place top-route-estimate \
-  top-bumps top-check top-picture
+# Inputs that every timed stage reads
+TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/constraints.tcl \
+  flow/common/summary.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
+
+TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-place \
+  top-route-estimate top-cts top-groute top-route top-final top-bumps top-check top-picture
 .PHONY: $(TOP_TARGETS) clean-top
 
-# Every top stage runs on four threads
-$(TOP_TARGETS): private THREADS := 4
+# Every top stage runs on eight threads
+$(TOP_TARGETS): private THREADS := 8
 
-top: top-place
+top: top-route
 
 top-synth:
 	@$(STAGE) top-synth $(TOP_BUILD) \
@@ -45,19 +52,13 @@ top-synth:
 	  "$(TOP_NETLIST)" -- \
 	  env $(TOP_SYNTH_ENV) $(SYNTH_RUN)
 
-top-engine-views: engine-place
-	@$(STAGE) top-engine-views-ss $(TOP_BUILD) \
-	  "flow/top/engine_views.tcl $(ENGINE_DB) $(ENGINE_SDC_ALL)" \
-	  "$(ENGINE_VIEW_SS) $(ENGINE_VIEW_LEF)" -- \
-	  env $(ENGINE_VIEW_ENV) VIEW_CORNER=ss LIBS="$(LIBS_SS)" $(PNR_RUN) flow/top/engine_views.tcl
-	@$(STAGE) top-engine-views-tt $(TOP_BUILD) \
-	  "flow/top/engine_views.tcl $(ENGINE_DB) $(ENGINE_SDC_ALL)" \
-	  "$(ENGINE_VIEW_TT)" -- \
-	  env $(ENGINE_VIEW_ENV) VIEW_CORNER=tt LIBS="$(ENGINE_VIEW_LIBS_TT)" $(PNR_RUN) flow/top/engine_views.tcl
-	@$(STAGE) top-engine-views-ff $(TOP_BUILD) \
-	  "flow/top/engine_views.tcl $(ENGINE_DB) $(ENGINE_SDC_ALL)" \
-	  "$(ENGINE_VIEW_FF)" -- \
-	  env $(ENGINE_VIEW_ENV) VIEW_CORNER=ff LIBS="$(LIBS_FF)" $(PNR_RUN) flow/top/engine_views.tcl
+top-engine-views: engine-views
+	@$(STAGE) top-engine-views $(TOP_BUILD) \
+	  "$(ENGINE_VIEWS)/jpe_engine.lef $(ENGINE_VIEWS)/jpe_engine_ss.lib $(ENGINE_VIEWS)/jpe_engine_tt.lib \
+	   $(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_scan.txt" \
+	  "$(ENGINE_VIEW_LEF) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_TT) $(ENGINE_VIEW_FF) $(ENGINE_CHAINS)" -- \
+	  sh -c 'mkdir -p $(TOP_VIEWS) && cp $(ENGINE_VIEWS)/jpe_engine.lef $(ENGINE_VIEWS)/jpe_engine_ss.lib \
+	    $(ENGINE_VIEWS)/jpe_engine_tt.lib $(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_scan.txt $(TOP_VIEWS)'
 
 top-floorplan: top-synth top-engine-views
 	@$(STAGE) top-floorplan $(TOP_BUILD) \
@@ -77,17 +78,54 @@ top-grid: top-pins
 	  "$(TOP_BUILD)/3_grid.odb $(TOP_BUILD)/bumps.toml" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/grid.tcl
 
-top-place: top-grid
+top-scan: top-grid
+	@$(STAGE) top-scan $(TOP_BUILD) \
+	  "flow/top/scan.tcl flow/top/clock_domain.tcl $(TOP_BUILD)/3_grid.odb" \
+	  "$(TOP_BUILD)/3_scan.odb" -- \
+	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/scan.tcl
+
+top-place: top-scan
 	@$(STAGE) top-place $(TOP_BUILD) \
-	  "flow/top/place.tcl flow/common/timing.tcl flow/common/constraints.tcl $(TOP_BUILD)/3_grid.odb $(TOP_SDC_ALL)" \
-	  "$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def" -- \
+	  "flow/top/place.tcl flow/top/stitch.tcl flow/top/clock_domain.tcl flow/common/scan_trace.tcl \
+	   $(TOP_TIMING_INPUTS) $(ENGINE_CHAINS) $(TOP_BUILD)/3_scan.odb" \
+	  "$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/jpe_top_scan_chains.txt" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/place.tcl
 
+# Judge the placement's routability with a global route and its map
 top-route-estimate: top-place
 	@$(STAGE) top-route-estimate $(TOP_BUILD) \
-	  "flow/top/route_estimate.tcl $(TOP_BUILD)/4_place.odb" \
-	  "$(TOP_BUILD)/5_congestion.rpt" -- \
+	  "flow/top/route_estimate.tcl flow/top/congestion.tcl flow/common/heat_map.py $(TOP_BUILD)/4_place.odb" \
+	  "$(TOP_BUILD)/4_congestion.rpt $(TOP_BUILD)/jpe_top_congestion_placed.png" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/route_estimate.tcl
+
+top-cts: top-place
+	@$(STAGE) top-cts $(TOP_BUILD) \
+	  "flow/top/cts.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/4_place.odb" \
+	  "$(TOP_BUILD)/5_cts.odb" -- \
+	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/cts.tcl
+
+top-groute: top-cts
+	@$(STAGE) top-groute $(TOP_BUILD) \
+	  "flow/top/groute.tcl flow/top/congestion.tcl flow/common/heat_map.py $(TOP_TIMING_INPUTS) $(TOP_BUILD)/5_cts.odb" \
+	  "$(TOP_BUILD)/6_1_groute.odb $(TOP_BUILD)/jpe_top_congestion.png" -- \
+	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/groute.tcl
+
+top-route: top-groute
+	@$(STAGE) top-route $(TOP_BUILD) \
+	  "flow/top/route.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_1_groute.odb" \
+	  "$(TOP_BUILD)/6_2_route.odb" -- \
+	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/route.tcl
+
+top-final: top-route
+	@$(STAGE) top-final $(TOP_BUILD) \
+	  "flow/top/final.tcl flow/common/scan_trace.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_2_route.odb" \
+	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" -- \
+	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/final.tcl
+	@$(STAGE) top-gds $(TOP_BUILD) \
+	  "flow/common/gds.py $(TOP_BUILD)/6_final.def $(ENGINE_GDS) $(ENGINE_VIEW_LEF)" \
+	  "$(TOP_BUILD)/6_final.gds" -- \
+	  python3 flow/common/gds.py --def $(TOP_BUILD)/6_final.def --top $(TOP) $(TOP_GDS_ARGS) \
+	  --empty 'fakeram.*' --out $(TOP_BUILD)/6_final.gds
 
 # Renew the committed feed points after the outline moves
 top-bumps: top-grid
@@ -95,21 +133,19 @@ top-bumps: top-grid
 
 # Floorplan and scan targets on both levels.
 # The engine's starting utilization is held on its floorplan database, and
-# its chain length, from the placed engine, counts into every top chain.
+# each engine's chains count into the top chains with their traced lengths.
 top-check: top-place
-	@env LEVEL=engine DESIGN=$(ENGINE_BUILD)/1_floorplan.odb $(PNR_RUN) flow/check/targets.tcl
-	@set -o pipefail; env LEVEL=engine DESIGN=$(ENGINE_BUILD)/4_place.def LEFS="$(LEFS)" \
-	  $(PNR_RUN) flow/check/targets.tcl | tee $(TOP_BUILD)/targets_engine.log
-	@env LEVEL=top DESIGN=$(TOP_BUILD)/4_place.def LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" \
-	  ENGINE_CHAIN=$$(sed -n 's/^PASS scan chain balance *[0-9]* to \([0-9]*\) flops.*/\1/p' $(TOP_BUILD)/targets_engine.log) \
+	@env LEVEL=engine DESIGN=$(ENGINE_BUILD)/1_floorplan.odb SCAN_STAGE=before $(PNR_RUN) flow/check/targets.tcl
+	@env LEVEL=engine DESIGN=$(ENGINE_BUILD)/4_place.def LEFS="$(LEFS)" $(PNR_RUN) flow/check/targets.tcl
+	@env LEVEL=top DESIGN=$(TOP_BUILD)/4_place.def LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" ENGINE_CHAINS=$(ENGINE_CHAINS) \
 	  $(PNR_RUN) flow/check/targets.tcl
 
-top-picture: top-place
+top-picture: top-final
 	@$(STAGE) top-picture $(TOP_BUILD) \
-	  "flow/common/picture.tcl $(TOP_BUILD)/4_place.def" \
-	  "$(TOP_BUILD)/jpe_top_placed.png" -- \
-	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" DEF=$(TOP_BUILD)/4_place.def \
-	  IMAGE=$(TOP_BUILD)/jpe_top_placed.png \
+	  "flow/common/picture.tcl $(TOP_BUILD)/6_final.def" \
+	  "$(TOP_BUILD)/jpe_top_final.png" -- \
+	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" DEF=$(TOP_BUILD)/6_final.def \
+	  IMAGE=$(TOP_BUILD)/jpe_top_final.png \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl
 
 clean-top:

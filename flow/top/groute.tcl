@@ -1,0 +1,57 @@
+# Top level global route
+
+set out $::env(OUT)
+read_db $out/5_cts.odb
+source flow/common/corners.tcl
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+source flow/common/summary.tcl
+source flow/top/congestion.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# Keep a fifth of each layer for the detailed router
+set_global_routing_layer_adjustment M2-M7 0.2
+
+# Route on the gcell grid.
+# Overflow is accepted here only so that the map shows where it lies.
+# The stage fails where a gcell edge needs more than its real tracks. A
+# few tracks over the fifth held back for the detailed router are
+# reported, and the detailed route judges them.
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $out/6_1_congestion.rpt -verbose
+lassign [write_congestion $out/6_1_congestion_map.txt 4] overflow short
+exec python3 flow/common/heat_map.py $out/6_1_congestion_map.txt $out/jpe_top_congestion.png
+if {$short > 0} {
+  error "groute: $short tracks beyond the real tracks, see $out/6_1_congestion.rpt and $out/jpe_top_congestion.png"
+}
+estimate_parasitics -global_routing
+stage_summary $out 6_1_groute_first
+
+# Repair hold on the routed wires, then route the changed nets again.
+# Slew, load and fanout were repaired at placement and setup after the
+# tree. Here a design repair also buffers every net into or over an engine
+# against crosstalk, which no limit asks for (10,000 buffers), and a setup
+# repair resizes the whole design and adds 9,500 buffers while it chases
+# the stream-out interface, which no repair closes (m_axis_tready has 390
+# ps outside and fans out to the whole output stage).
+set before [design_cells]
+repair_timing -hold -hold_margin 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/6_1_congestion_repair.rpt
+set repair_cells [expr {[design_cells] - $before}]
+puts "groute: $repair_cells cells added by repair"
+lassign [write_congestion $out/6_1_congestion_map.txt 4] overflow short
+exec python3 flow/common/heat_map.py $out/6_1_congestion_map.txt $out/jpe_top_congestion.png
+if {$short > 0} {
+  error "groute: $short tracks beyond the real tracks after repair"
+}
+
+# Report both corners on the final routes
+estimate_parasitics -global_routing
+check_placement -verbose
+stage_summary $out 6_1_groute [list repair_cells $repair_cells overflow_tracks $overflow overflow_real_tracks $short]
+
+write_db $out/6_1_groute.odb
+puts "groute: wrote $out/6_1_groute.odb"
