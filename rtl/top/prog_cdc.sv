@@ -152,10 +152,16 @@ module prog_cdc
     end
   end
 
-  // Stage the step word
+  // Stage the step word. Each word has its own index compare, because the
+  // part-select that Yosys writes for a variable index starts below bit 0,
+  // and a two-state build of that netlist reads it as zero.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_DECIDE && core_accept && !hold_commit) begin
-      staging[32 * hold_index +: 32] <= hold_word;
+      for (int word = 0; word < 8; word++) begin
+        if (hold_index == 3'(word)) begin
+          staging[32 * word +: 32] <= hold_word;
+        end
+      end
       step_address <= hold_step;
     end
   end
