@@ -50,7 +50,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,7 +90,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_tap",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,6 +12,7 @@ module jpe_tb;
   localparam int MISMATCH_LIMIT = 40;
   localparam real HCLK_PERIOD = 1.25;
   localparam real TCK_PERIOD = 20.0;
+  localparam real SCAN_CLK_PERIOD = 10.0;
   localparam int SCAN_CHAINS = 4 * NUM_ENGINES;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 16;
@@ -154,6 +155,7 @@ module jpe_tb;
   logic [7:0] out_stalled_user;
   logic out_stalled_last;
   bit backpressure;
+  bit output_stopped;
 
   // stream driver
   bit stream_active;
@@ -230,11 +232,22 @@ module jpe_tb;
 
   // clocks
   initial begin
+    string name;
     clk = 1'b0;
     hclk = 1'b0;
     tck = 1'b0;
     scan_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.714;
+
+    // Only the test-mode run clocks the core and fabric from scan_clk
+    if ($value$plusargs("test=%s", name) && name == "test_mode") begin
+      fork
+        begin
+          #1.7;
+          forever #(SCAN_CLK_PERIOD / 2.0) scan_clk = ~scan_clk;
+        end
+      join_none
+    end
     fork
       forever #(clk_period / 2.0) clk = ~clk;
       begin
@@ -418,6 +431,225 @@ module jpe_tb;
 
   localparam logic [31:0] KEY_LEFT = 32'h7466_656C;
   localparam logic [31:0] KEY_RITE = 32'h6574_6972;
+
+  // ---------------------------------------------------------------------------------------------
+  // own documents
+
+  logic [7:0] own_bytes [160];
+  logic [519:0] own_row;
+  int own_beats;
+
+  task automatic own_clear();
+    foreach (own_bytes[i]) own_bytes[i] = 8'h00;
+  endtask
+
+  // Write one 8-byte entry: the key prefix, then length, value offset, key offset and object flag
+  task automatic own_entry(input int at, input string key, input int value_offset, input int key_offset,
+                           input bit object);
+    logic [31:0] word;
+    for (int i = 0; i < 4; i++) own_bytes[at + i] = i < key.len() ? key[i] : 8'h00;
+    word = (32'(object) << ENTRY_OBJECT_BIT) | (32'(key_offset) << ENTRY_KEY_LSB) |
+           (32'(value_offset) << ENTRY_VALUE_LSB) | (32'(key.len()) << ENTRY_LENGTH_LSB);
+    for (int i = 0; i < 4; i++) own_bytes[at + 4 + i] = word[8 * i +: 8];
+  endtask
+
+  task automatic own_text(input int at, input string text);
+    for (int i = 0; i < text.len(); i++) own_bytes[at + i] = text[i];
+  endtask
+
+  task automatic own_number(input int at, input string text);
+    own_bytes[at] = TAG_NUMBER;
+    own_bytes[at + 1] = 8'(text.len());
+    own_text(at + 2, text);
+  endtask
+
+  // Append one beat of count bytes, taken from own_bytes at first
+  task automatic own_beat(input int first, input int count, input bit last);
+    beat_mem[own_beats] = '0;
+    for (int i = 0; i < count; i++) begin
+      beat_mem[own_beats][8 * i +: 8] = own_bytes[first + i];
+      beat_mem[own_beats][256 + i] = 1'b1;
+    end
+    beat_mem[own_beats][288] = last;
+    own_beats++;
+  endtask
+
+  // Start the expected row of the next document with every column null
+  task automatic own_row_clear();
+    own_row = '0;
+    own_row[519:512] = 8'hFF;
+  endtask
+
+  task automatic own_expect(input int column, input logic [63:0] value);
+    own_row[64 * column +: 64] = value;
+    own_row[512 + column] = 1'b0;
+  endtask
+
+  task automatic own_document();
+    row_mem[doc_count] = own_row;
+    doc_count++;
+    doc_first_beat[doc_count] = own_beats;
+  endtask
+
+  function automatic logic [255:0] own_step(input string key, input step_kind_t kind, input int column,
+                                            input cast_t cast_type, input int scale);
+    logic [255:0] word;
+    word = '0;
+    for (int i = 0; i < key.len(); i++) word[8 * i +: 8] = key[i];
+    word[8 * STEP_LENGTH_BYTE +: 8] = 8'(key.len());
+    word[8 * STEP_KIND_BYTE +: 8] = 8'(kind);
+    word[8 * STEP_COLUMN_BYTE +: 8] = 8'(column);
+    word[8 * STEP_CAST_BYTE +: 8] = 8'(cast_type);
+    word[8 * STEP_SCALE_BYTE +: 8] = 8'(scale);
+    return word;
+  endfunction
+
+  // Build the documents and the program of the own case. Every document goes to each engine
+  // once, because the documents follow each other in engine order.
+  task automatic build_own_case();
+    case_name = "own";
+    custom_doc = -1;
+    doc_count = 0;
+    own_beats = 0;
+    doc_first_beat[0] = 0;
+
+    // Paths at the root, and one that fails at step 6 but wins column 5 with its LEAF at step 17
+    foreach (program_mem[i]) program_mem[i] = '0;
+    program_mem[0] = own_step("ab", STEP_LEAF, 0, CAST_INT64, 0);
+    program_mem[1] = own_step("abcdefghijC", STEP_LEAF, 1, CAST_INT64, 0);
+    program_mem[2] = own_step("abcdefghijD", STEP_LEAF, 2, CAST_INT64, 0);
+    program_mem[3] = own_step("dec", STEP_LEAF, 3, CAST_DECIMAL64, 18);
+    program_mem[4] = own_step("int", STEP_LEAF, 4, CAST_INT64, 0);
+    program_mem[5] = own_step("ab", STEP_LEAF, 5, CAST_INT64, 0);
+    for (int step = 6; step < 17; step++) program_mem[step] = own_step("zz", STEP_DESCEND, 0, CAST_INT64, 0);
+    program_mem[17] = own_step("ab", STEP_LEAF, 5, CAST_INT64, 0);
+    program_mem[18] = own_step("abcdefgE", STEP_LEAF, 6, CAST_INT64, 0);
+    program_last = 18;
+
+    // Key "ab" gives 7, in a document of 21 bytes
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "ab", 18, 16, 1'b0);
+    own_text(16, "ab");
+    own_number(18, "7");
+
+    // Send it as one partial beat
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_expect(0, 64'd7);
+      own_beat(0, 21, 1'b1);
+      own_document();
+    end
+
+    // A partial beat followed by a full one breaks the document, although the second beat
+    // repeats the bytes of the first
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_beat(0, 21, 1'b0);
+      own_beat(0, 32, 1'b1);
+      own_document();
+    end
+
+    // Three candidates of 11 bytes from byte 0 of a row span 33 bytes, so they need two
+    // verify reads. A key that differs only in its last byte must not match.
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "abcdefghijA", 65, 32, 1'b0);
+    own_entry(16, "abcdefghijB", 68, 43, 1'b0);
+    own_entry(24, "abcdefghijC", 71, 54, 1'b0);
+    own_text(32, "abcdefghijA");
+    own_text(43, "abcdefghijB");
+    own_text(54, "abcdefghijC");
+    own_number(65, "1");
+    own_number(68, "2");
+    own_number(71, "3");
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_expect(1, 64'd3);
+      own_beat(0, 32, 1'b0);
+      own_beat(32, 32, 1'b0);
+      own_beat(64, 10, 1'b1);
+      own_document();
+    end
+
+    // The same candidates behind a one-byte key span 34 bytes from byte 1 of a row
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "a", 74, 40, 1'b0);
+    own_entry(16, "abcdefghijA", 77, 41, 1'b0);
+    own_entry(24, "abcdefghijB", 80, 52, 1'b0);
+    own_entry(32, "abcdefghijC", 83, 63, 1'b0);
+    own_text(40, "a");
+    own_text(41, "abcdefghijA");
+    own_text(52, "abcdefghijB");
+    own_text(63, "abcdefghijC");
+    own_number(74, "0");
+    own_number(77, "1");
+    own_number(80, "2");
+    own_number(83, "3");
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_expect(1, 64'd3);
+      own_beat(0, 32, 1'b0);
+      own_beat(32, 32, 1'b0);
+      own_beat(64, 22, 1'b1);
+      own_document();
+    end
+
+    // Numbers of 22 digits with leading zeros: 1 at scale 18, and 42
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "dec", 30, 24, 1'b0);
+    own_entry(16, "int", 54, 27, 1'b0);
+    own_text(24, "dec");
+    own_text(27, "int");
+    own_number(30, "0000000000000000000001");
+    own_number(54, "0000000000000000000042");
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_expect(3, 64'd1_000_000_000_000_000_000);
+      own_expect(4, 64'd42);
+      own_beat(0, 32, 1'b0);
+      own_beat(32, 32, 1'b0);
+      own_beat(64, 14, 1'b1);
+      own_document();
+    end
+
+    // Four candidates of 8 bytes from byte 2 of a row span 34 bytes. They fill the table's
+    // second read of four entries, after four shorter keys.
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "aa", 114, 72, 1'b0);
+    own_entry(16, "aaa", 117, 74, 1'b0);
+    own_entry(24, "ab", 120, 77, 1'b0);
+    own_entry(32, "abc", 123, 79, 1'b0);
+    own_entry(40, "abcdefgA", 126, 82, 1'b0);
+    own_entry(48, "abcdefgB", 129, 90, 1'b0);
+    own_entry(56, "abcdefgC", 132, 98, 1'b0);
+    own_entry(64, "abcdefgD", 135, 106, 1'b0);
+    own_text(72, "aa");
+    own_text(74, "aaa");
+    own_text(77, "ab");
+    own_text(79, "abc");
+    own_text(82, "abcdefgA");
+    own_text(90, "abcdefgB");
+    own_text(98, "abcdefgC");
+    own_text(106, "abcdefgD");
+    for (int key = 0; key < 8; key++) own_number(114 + 3 * key, $sformatf("%0d", key + 1));
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_expect(0, 64'd3);
+      own_beat(0, 32, 1'b0);
+      own_beat(32, 32, 1'b0);
+      own_beat(64, 32, 1'b0);
+      own_beat(96, 32, 1'b0);
+      own_beat(128, 10, 1'b1);
+      own_document();
+    end
+
+    beat_count = own_beats;
+    progress($sformatf("case own: %0d documents, %0d beats, steps 0 to %0d", doc_count, beat_count, program_last));
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   // AHB-Lite master
@@ -805,7 +1037,7 @@ module jpe_tb;
 
   always @(posedge clk) begin
     #(DRIVE_DELAY);
-    m_axis_tready <= backpressure ? (random_below(100) < 70) : 1'b1;
+    m_axis_tready <= output_stopped ? 1'b0 : backpressure ? (random_below(100) < 70) : 1'b1;
   end
 
   // Count a bad row, and stop once rows are so far off that later ones tell nothing
@@ -990,6 +1222,24 @@ module jpe_tb;
     join
   endtask
 
+  // In test mode the core and fabric run on scan_clk, so the resets are counted in its cycles
+  task automatic apply_test_mode_resets();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (CORE_RESET_CYCLES) begin
+      @(posedge scan_clk);
+      #(DRIVE_DELAY);
+    end
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    fabric_in_reset = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    tms = 1'b0;
+  endtask
+
   task automatic read_engine_count();
     logic [31:0] status;
     read_status(status);
@@ -1051,6 +1301,13 @@ module jpe_tb;
         progress($sformatf("case %s done, %0d rows in so far", name, rows_received));
       end
     end
+
+    // Finish with the bench's own documents
+    build_own_case();
+    load_program(0);
+    start_stream(0, doc_count - 1);
+    wait_drained(20000, "own");
+    progress($sformatf("case own done, %0d rows in so far", rows_received));
   endtask
 
   task automatic run_ahb();
@@ -1213,8 +1470,29 @@ module jpe_tb;
     // Rows of documents dealt after BIST use the reloaded program
     load_program(3);
     column_shift = 3;
-    wait_drained(100 * beat_count, "bist_traffic after reload");
-    if (rows_received <= rows_before) fail("no row came out after BIST");
+    wait_rows(rows_before + 2 * engine_count, 20000, "bist_traffic after reload");
+
+    // Stop the output until every engine holds two documents, then request BIST again. The
+    // rows already dealt must still leave before BIST starts.
+    output_stopped = 1'b1;
+    repeat (2000) core_edge();
+    progress($sformatf("output stopped, %0d documents sent", stream_next_doc));
+    tap_shift_ir(IR_BYPASS, captured);
+    tap_shift_ir(IR_MBIST_RUN, captured);
+    wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 1000, "BIST_BUSY with the output stopped");
+    ahb_write(prog_address(0, 0), 32'h0, 1'b1);
+    output_stopped = 1'b0;
+    progress("output released with BIST pending");
+    wait_status(32'h1 << STATUS_BIST_BUSY, 32'h0, 1000, "BIST_BUSY cleared after the rows left");
+    rows_before = rows_received;
+    progress($sformatf("second BIST done after %0d rows, %0d documents sent", rows_before, stream_next_doc));
+    if (!stream_active) fail("traffic ended before the second BIST ran");
+    check_bist_passed();
+    check_status(32'h1 << STATUS_PROG_VALID, 32'h0, "PROG_VALID 0 after the second BIST");
+    load_program(6);
+    column_shift = 6;
+    wait_drained(100 * beat_count, "bist_traffic after the second reload");
+    if (rows_received <= rows_before) fail("no row came out after the second BIST");
   endtask
 
   task automatic run_reset_core();
@@ -1375,6 +1653,28 @@ module jpe_tb;
     wait_drained(100 * beat_count, "reset_all after reload");
   endtask
 
+  // Check the stream ports in test mode with scan_en low, where the core runs on scan_clk and
+  // rst_n reaches it without its synchronizer
+  task automatic run_test_mode();
+    int cycles;
+    cycles = 0;
+    while (s_axis_tready !== 1'b1) begin
+      @(negedge scan_clk);
+      cycles++;
+      if (cycles > CORE_RESET_CYCLES) fatal($sformatf("s_axis_tready still %b %0d scan_clk cycles after rst_n", s_axis_tready, cycles));
+    end
+    progress($sformatf("s_axis_tready rose %0d scan_clk cycles after rst_n", cycles));
+    repeat (4 * CORE_RESET_CYCLES) begin
+      @(negedge scan_clk);
+      if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("in test mode: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+        break;
+      end
+    end
+    tap_clock(1'b0);
+    tap_check_idcode("in test mode");
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // main
 
@@ -1423,6 +1723,7 @@ module jpe_tb;
     out_stalled_user = '0;
     out_stalled_last = 1'b0;
     backpressure = 1'b0;
+    output_stopped = 1'b0;
     stream_active = 1'b0;
     stream_abort = 1'b0;
     stream_gaps = 1'b0;
@@ -1457,7 +1758,21 @@ module jpe_tb;
       end
     join_none
 
-    apply_resets();
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      fork
+        apply_test_mode_resets();
+        begin
+          repeat (2) @(posedge scan_clk);
+          @(negedge scan_clk);
+          if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+            fail($sformatf("in test-mode reset: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+          end
+        end
+      join
+    end else begin
+      apply_resets();
+    end
     progress("resets released");
     case (test_name)
       "workload": run_workload();
@@ -1470,6 +1785,7 @@ module jpe_tb;
       "reset_fabric": run_reset_fabric();
       "reset_tap": run_reset_tap();
       "reset_all": run_reset_all();
+      "test_mode": run_test_mode();
       default: fatal({"unknown test ", test_name});
     endcase
     check_no_rows(100, "at the end");

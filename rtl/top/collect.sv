@@ -14,7 +14,6 @@ module collect
   output logic [NUM_ENGINES-1:0]                        res_credit,
 
   input  logic [NUM_ENGINES-1:0]                        credit_returned,
-  input  logic                                          bist_block,
   input  logic                                          bist_start,
 
   output logic                                          row_valid,
@@ -84,7 +83,8 @@ module collect
   end
 
   // Grant row credits in engine order
-  assign issue = !bist_block && |(credit_pointer & engine_ready & ~slot_reserved & ~slot_full);
+  // Credits go on while BIST is pending, because every dealt row must leave before it starts.
+  assign issue = |(credit_pointer & engine_ready & ~slot_reserved & ~slot_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

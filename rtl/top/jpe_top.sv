@@ -282,7 +282,6 @@ module jpe_top
     .res_last(engine_res_last),
     .res_credit(res_credit),
     .credit_returned(credit_returned),
-    .bist_block(bist_block),
     .bist_start(bist_start),
     .row_valid(row_valid),
     .row_data(row_data),
