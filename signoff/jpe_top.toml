@@ -40,6 +40,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and each chain is stitched by place through its engine after global placement"
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain has a lockup latch where it passes from the core tree to the fabric tree and ahead of each engine's chain"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "the slave decodes only haddr[11:0] of its 4 KB region; the system decoder selects it with hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite slaves take every transfer with htrans[1] set alike, and the registers neither depend on burst type, protection nor locking"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
@@ -57,12 +73,6 @@ reason = "test mode passes rst_n around its synchronizer, so that scan controls 
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously; chip integration asserts trst_n at power-up and releases it with tms high, so that the TAP stays in Test-Logic-Reset"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in*"]
-modes = ["func", "bist"]
-reason = "scan data reaches only the scan inputs of flops, which scan_en holds unused outside shift"
 
 # Levels between the core, fabric and test clocks
 [[crossing]]
