@@ -13,11 +13,25 @@ include ci.mk
 include checks/checks.mk
 include tools/equiv.mk
 
-.PHONY: help pictures
+.PHONY: help pictures signoff
 
 help:
 	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-cts"
 	@echo "  engine-groute engine-route engine-final engine-gds engine-views pictures clean-engine"
+	@echo "  top top-final ci own-checks equiv signoff"
 
 # Layout pictures
 pictures: engine-picture
+
+# Build both levels, then run the sign-off command on each and the
+# project's own checks. Every part runs, and the target fails if any failed.
+signoff: engine top
+	@failed=""; \
+	for level in jpe_engine jpe_top; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"

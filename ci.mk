@@ -5,9 +5,9 @@ RTL_ALL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 SIGNOFF := signoff
 CI_BUILD := build/ci
 CI_CASES := workload random directed_keys directed_offsets directed_stream limits
-CI_SOURCE_CHECKS := lock,design,bench,coverage
+CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci lint bench early check-targets flow-ci model-check
+.PHONY: ci lint bench early check-targets flow-ci model-check equiv-ci
 
 # Lint the whole design
 lint:
@@ -42,11 +42,17 @@ early: engine-place top-place
 # Hold the placed design to the floorplan and scan targets
 check-targets: top-check
 
+own-checks-ci: flow-ci
+
 # Build both levels as far as the flow goes
 flow-ci: engine top
 
+# Prove each level's last netlist equal to its RTL
+equiv-ci: flow-ci
+	$(MAKE) --no-print-directory equiv
+
 ci: | $(CI_BUILD)
-ci: lint model-check bench flow-ci early check-targets
+ci: lint model-check bench flow-ci early check-targets equiv-ci own-checks-ci
 	@echo "ci: all checks passed"
 
 model-check: | $(CI_BUILD)
