@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts to merge")
     parser.add_argument("--empty", default="", help="pattern of cells that have no layout")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed by the DEF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -43,6 +44,28 @@ def main():
     for path in args.gds:
         layout.read(path)
         print(f"gds: merged {path}")
+
+    # Put each flipped block back on its DEF place.
+    # The DEF reader takes a block's abstract as a cell without extent, so a
+    # mirrored block is turned about its DEF point instead of being shifted
+    # back into its own box. The block's layout starts at its origin, so the
+    # turned outline must start at the DEF point again.
+    for name in args.blocks:
+        block = layout.cell(name)
+        if block is None:
+            sys.exit(f"gds: no block {name} in the layout")
+        outline = block.bbox()
+        moved = 0
+        for instance in top.each_inst():
+            if instance.cell_index != block.cell_index():
+                continue
+            trans = instance.trans
+            placed = outline.transformed(trans)
+            shift = db.Vector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
+            if shift.x != 0 or shift.y != 0:
+                instance.transform(db.Trans(shift))
+                moved += 1
+        print(f"gds: {moved} mirrored instances of {name} shifted onto their DEF places")
 
     # Copy the design's tree alone into the output
     result = db.Layout()

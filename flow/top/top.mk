@@ -125,7 +125,7 @@ top-final: top-route
 	  "flow/common/gds.py $(TOP_BUILD)/6_final.def $(ENGINE_GDS) $(ENGINE_VIEW_LEF)" \
 	  "$(TOP_BUILD)/6_final.gds" -- \
 	  python3 flow/common/gds.py --def $(TOP_BUILD)/6_final.def --top $(TOP) $(TOP_GDS_ARGS) \
-	  --empty 'fakeram.*' --out $(TOP_BUILD)/6_final.gds
+	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/6_final.gds
 
 # Renew the committed feed points after the outline moves
 top-bumps: top-grid
