@@ -35,7 +35,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "jpe_engine/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and each chain is stitched by place through its engine after global placement"
