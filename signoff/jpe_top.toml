@@ -103,5 +103,5 @@ reason = "loaded when BIST ends and held while done is high; the TAP captures th
 
 [files]
 synth = "build/jpe_top/synth/jpe_top.v"
-def = "build/jpe_top/6_final.def"
-gds = "build/jpe_top/6_final.gds"
+def = "build/jpe_top/7_eco.def"
+gds = "build/jpe_top/7_eco.gds"

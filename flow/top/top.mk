@@ -38,13 +38,13 @@ TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/
   flow/common/summary.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
 
 TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-place \
-  top-route-estimate top-cts top-groute top-route top-final top-bumps top-check top-picture
+  top-route-estimate top-cts top-groute top-route top-final top-eco top-bumps top-check top-picture
 .PHONY: $(TOP_TARGETS) clean-top
 
 # Every top stage runs on eight threads
 $(TOP_TARGETS): private THREADS := 8
 
-top: top-route
+top: top-eco
 
 top-synth:
 	@$(STAGE) top-synth $(TOP_BUILD) \
@@ -126,6 +126,27 @@ top-final: top-route
 	  "$(TOP_BUILD)/6_final.gds" -- \
 	  python3 flow/common/gds.py --def $(TOP_BUILD)/6_final.def --top $(TOP) $(TOP_GDS_ARGS) \
 	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/6_final.gds
+
+# Repair the last setup misses on the routed layout, in two rounds.
+# The second round times the first round's own extraction, so that it
+# sees the wires of the cells that the first one changed.
+top-eco: top-final
+	@$(STAGE) top-eco-1 $(TOP_BUILD) \
+	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
+	  "$(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" -- \
+	  env $(TOP_LAYOUT_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 \
+	  ECO_SPEF_SS=$(TOP_BUILD)/6_final.spef ECO_SPEF_FF=$(TOP_BUILD)/6_final.spef $(PNR_RUN) flow/top/eco.tcl
+	@$(STAGE) top-eco-2 $(TOP_BUILD) \
+	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
+	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_ss.spef \
+	   $(TOP_BUILD)/7_eco_ff.spef $(TOP_BUILD)/7_eco_summary.txt" -- \
+	  env $(TOP_LAYOUT_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco \
+	  ECO_SPEF_SS=$(TOP_BUILD)/7_eco_1_ss.spef ECO_SPEF_FF=$(TOP_BUILD)/7_eco_1_ff.spef $(PNR_RUN) flow/top/eco.tcl
+	@$(STAGE) top-eco-gds $(TOP_BUILD) \
+	  "flow/common/gds.py $(TOP_BUILD)/7_eco.def $(ENGINE_GDS) $(ENGINE_VIEW_LEF)" \
+	  "$(TOP_BUILD)/7_eco.gds" -- \
+	  python3 flow/common/gds.py --def $(TOP_BUILD)/7_eco.def --top $(TOP) $(TOP_GDS_ARGS) \
+	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/7_eco.gds
 
 # Renew the committed feed points after the outline moves
 top-bumps: top-grid
