@@ -243,16 +243,26 @@ and sign-off runs, each group in the order in which its runs were made.
      - 60
      - --
      - 40,899 cells, 187,382 um2 L
-   * - Top layout to GDS
-     - in progress
+   * - Top layout to GDS (`top placement <top_placement.rst>`_)
+     - 7895a19, RTL of 24efc9b
      - top
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - routed, GDS
+     - -9.7
+     - -277.2
+     - +4.7
+     - 98
+     - 0
+     - 43,403 cells
+   * - Top, grid fix and ECO (`top sign-off <top_signoff.rst>`_)
+     - 5bcd1d6
+     - top
+     - routed, ECO, GDS
+     - -30.5
+     - -1,644.6
+     - +1.4
+     - 160
+     - 0
+     - 52,321 cells
    * - Engine early check
      - 604d564
      - engine
@@ -383,16 +393,16 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 35,533 cells placed
-   * - Top sign-off
-     - in progress
+   * - Top sign-off (`top sign-off <top_signoff.rst>`_)
+     - 7895a19 layout
      - top
+     - sign-off FAIL, 19 checks pass
+     - +8.0
+     - --
+     - -276.5 (test mode)
      - --
      - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - 43,403 cells
 
 Records
 -------
@@ -400,10 +410,11 @@ Records
 * `First synthesis and the engine count <synthesis_and_sizing.rst>`_
 * `Engine placement <engine_placement.rst>`_
 * `Engine route and the macro spacing <engine_route.rst>`_
-* `Top placement and its overflow <top_placement.rst>`_ (in progress)
+* `Top placement and its overflow <top_placement.rst>`_
+* `Top sign-off <top_signoff.rst>`_
 * `Bench bring-up <bench_bringup.rst>`_
 * `Gate-level runs from a random start state <gate_level_start.rst>`_
-* `Mutants base run <mutants_base_run.rst>`_ (open)
+* `Mutants base run <mutants_base_run.rst>`_
 * `Engine sign-off <engine_signoff.rst>`_
 
 Pictures

@@ -69,10 +69,22 @@ checks pass. The figures were recorded in ``runs/signoff.csv``.
 What failed or was not checked
 ------------------------------
 
-* The 81 registers whose next states differ from the RTL are not yet
-  explained. The equivalence check of the same netlist passes, so these
-  registers may need to be listed for the register check, but that has not
-  been shown.
+* The 81 registers whose next states differ from the RTL were then
+  explained. Yosys with slang stores ``column_null[s][c]`` of the result
+  buffer at bit 7-c of an 8-bit word, the standard's order for an unpacked
+  array, and the register check names bit i of that word
+  ``column_null[s][i]``, the netlist's name of column i, so it pairs
+  mismatched registers. Exactly those 81 registers differ under that
+  pairing. A next-state proof with the reader's own order shows all 1,218
+  registers of the result buffer equal to the synthesized netlist, alone
+  and inside the engine, and the project's equivalence check proves the
+  whole final netlist equal to the RTL (20 s). The item stays in
+  ``signoff/pending`` as a fault of the check, with that evidence.
+* The six stale pending rows were removed after this run.
+* The bench then gained tests (commit 24efc9b), and the mutants check run
+  alone on the engine (``--only lock,design,bench,mutants``) caught 27 of
+  30 and 16 of 20 in control logic, which passes both bars. A whole engine
+  run with the new bench has not been made.
 * The IR drop and the power are estimates, because the macros' power is
   only what their Liberty and the added 0.25 mW of the program macro state.
   The activity comes from a run without cell delays, so glitch power is

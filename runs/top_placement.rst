@@ -1,10 +1,9 @@
 Top placement and its overflow
 ==============================
 
-This record is in progress. The top has been placed and global routed
-several times, and each run moved the overflow, but none has yet routed
-without it. The top's clock tree, detailed route and sign-off figures go in
-the last section when they exist.
+The top was placed and global routed several times, and each run moved
+the overflow, until the run of commit 7895a19 routed it clean. Its clock
+tree, detailed route and final figures are in the last sections.
 
 Floorplan
 ---------
@@ -174,20 +173,105 @@ overwritten by the next run.
 Final layout
 ------------
 
-The top's clock tree, detailed route, final timing at SS and FF, IR drop
-and sign-off verdict are entered here when the top is routed.
+The run of commit 7895a19 (work tree with the RTL of commits 39afab4 and
+24efc9b) takes the top to a routed GDS. It differs from the runs above in
+these changes, each from a report of the run before it:
+
+* ``row_pack``'s output flops had been spread 200 um up the vertical
+  spine, which cost the trial its 44.6 ps. They now stand in bands over the
+  south pins, each with its load mux beside it.
+* The middle column of the horizontal spine used 94% of its horizontal
+  tracks. The south-middle engine is now fed from its 12 um channel, and
+  each column's bands stand together at mid-spine with their muxes and
+  inverters beside the flops.
+* The top of the vertical spine overfilled after the clock tree (7,910
+  tracks), so a soft blockage covers its top 60 um.
+* No engine pin had an access point for the router, because the engine
+  columns were off the M5 track pitch. The columns now step by 0.432 um.
+* The router took the notch as an obstruction and flagged 586 violations
+  at the inner-edge pins, which now stand 0.1 um back from it.
+
+With the final engine views the L is 371.088 x 567 um less a 135.648 x
+171.72 um notch, 187,113 um2, with an 23.76 um vertical spine and 11.66 and
+11.88 um channels. From the stage summaries (``build/jpe_top/*_summary.txt``)
+and the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 18 20 16 16
+
+   * - Stage
+     - Time
+     - Cells
+     - Setup WNS / TNS at SS (ps)
+     - Hold SS / FF (ps)
+     - Overflow or DRC
+   * - Placement
+     - 29 s
+     - 40,931, SLVT 0.7%
+     - +28.7 / 0
+     - +30.4 / --
+     - 53 tracks
+   * - Clock tree and repair
+     - 46 s
+     - +587 clock buffers
+     - -18.1 / -249
+     - +13.7 / +2.2
+     - --
+   * - Global route and hold repair
+     - 33 s
+     - +2,136
+     - -37.9 / -6,346
+     - -- / +8.7
+     - 40, 98 after repair
+   * - Detailed route
+     - 58 s
+     - --
+     - --
+     - --
+     - 0 DRC, 0 antenna
+   * - Fill, extraction, GDS
+     - 41 s
+     - 43,403, SLVT 1.9%
+     - -9.7 / -277
+     - +9.2 / +4.7
+     - --
+
+The scan chains are 32 of 1,828 to 1,829 flops (0.05% apart), and their
+stitching is 2.7% of the signal wire. The sign-off command's early check on
+this placement passes its placement, constrained, exceptions and sdc
+checks, since the stitched chains now give the scan-port exceptions their
+paths.
+
+Setup misses by 9.7 ps on 70 endpoints. 67 paths run from
+``m_axis_tready`` into the output stage, whose enable loads the 256-bit
+output register: the sink's budget leaves about 300 ps inside the block,
+and the 5% derates on the core tree's 496 ps of latency take about 50 ps
+of it. The other three run from the collection slots to the packed beat.
+
+The global-route stage no longer runs design or setup repair. There, design
+repair added about 10,000 buffers and setup repair another 9,500 chasing
+the ``m_axis_tready`` paths, which took the top to 63,370 cells, over its
+limit of 60,000. Setup is repaired after the clock tree only, and the
+route gate accepts up to 71.4 ps of estimated setup miss, because the
+extracted timing came out 28 ps better than the global-route estimate.
 
 What failed or was not checked
 ------------------------------
 
-* Every overflow figure is a global-route estimate. No top run has reached
-  the clock tree or detailed routing.
+* Every overflow figure is a global-route estimate. 98 tracks remain over
+  the router's 20% reserve after repair, none beyond the real tracks, and
+  the detailed route closed clean.
+* Placement and timing move with small changes: near-identical runs gave
+  between 59 and 763 tracks of overflow.
 * The first floorplan's placement summary and congestion map were not kept.
   Its +39 ps comes from the message of commit 6188a33, and
   ``runs/top_placed.png`` shows its placement.
 * The top early check, run on the first floorplan, failed because two of
   its 25 timing exceptions (``constraints/top/func.sdc`` lines 84 and 86)
-  matched no path. It has not been run on a later placement.
+  matched no path, before the chains were stitched.
+* The kit has no GDS of the fakeram macros, so they stay black boxes in
+  both levels' GDS.
 * The trials used an earlier engine abstract (182,781 um2 of L) and an
   earlier top RTL, so their figures compare with each other and not with
   the later runs.
