@@ -116,8 +116,10 @@ command's bench check. The runs record gives the layout runs named here.
        inner corner, so only the 32-bit AHB word and its address cross it,
        and ``collect`` sits at the corner.
      - Top global route congestion map, committed in the run record
-     - Open. No top placement has yet given a global route free of
-       overflow, and the top has not been routed.
+     - Closed. The routed top's global route has no overflow beyond the
+       real tracks (39 to 160 tracks over the router's 20% reserve by run),
+       and the detailed route has no violation. The congestion maps are in
+       the run record (``runs/top_congestion.png``).
    * - DR-10
      - With Liberty charging each macro whenever it is clocked, alternating
        bumps put the top drop near 3.6% against its share, and adding 3 and
@@ -130,8 +132,10 @@ command's bench check. The runs record gives the layout runs named here.
      - ``signoff`` ir at both levels on the peak-load workload, and the
        project's script that adds the two levels' drops per rail
      - Open. The engine's drop is 0.276% on VDD and 0.241% on VSS against
-       its 0.4%, an estimate. The top's drop is not measured, so the sum
-       check fails.
+       its 0.4%, an estimate. The top's fixed grid reads 1.47% and 1.49% on
+       a rerouted copy, which would sum to 1.75% and 1.73% against 2.4%,
+       but sign-off has not read the committed layout and the sum check
+       has not been rerun.
    * - DR-11
      - About five hold buffers on each of an engine's 856 SRAM inputs add
        about 4,300 cells after the clock tree, so eight engines place about
@@ -202,8 +206,9 @@ resolved in the specification as follows.
        alternating on one 50 um grid. The denser reading is used only if
        the customer confirms it.
      - ``signoff`` ir at the top with those bump sources
-     - Open until the top's IR drop is run. The grid and its feed points
-       (``flow/top/grid.tcl``, ``signoff/jpe_top.bumps.toml``) are built
-       for this reading. The committed feed points, 34 for each rail, come
-       from the first floorplan and must be renewed for the current outline,
-       which has 36 VDD and 35 VSS bumps.
+     - Open. The top's first whole sign-off run, on 36 VDD and 35 VSS
+       bumps alternating on one 50 um grid, read 16.15% on VDD and 3.79%
+       on VSS, from a cell row cut off from the grid under the notch and a
+       sparse M8 and M9. With the grid fixed, a rerouted copy reads 1.47%
+       and 1.49% against the top's 2.0%. Sign-off has not yet read the
+       committed layout.
