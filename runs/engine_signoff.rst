@@ -83,8 +83,13 @@ What failed or was not checked
 * The six stale pending rows were removed after this run.
 * The bench then gained tests (commit 24efc9b), and the mutants check run
   alone on the engine (``--only lock,design,bench,mutants``) caught 27 of
-  30 and 16 of 20 in control logic, which passes both bars. A whole engine
-  run with the new bench has not been made.
+  30 and 16 of 20 in control logic, which passes both bars.
+* A second whole run on the same layout with the new bench and the pending
+  list renewed ended in SIGNOFF OPEN: 27 checks pass, including mutants,
+  gate-level runs (20 of 20), IR, DRC and LVS, and only the register item
+  stays open on its listed row (35 minutes on six cores)::
+
+      SIGNOFF OPEN jpe_engine (not signed off): 27 passed; open: rtl
 * The IR drop and the power are estimates, because the macros' power is
   only what their Liberty and the added 0.25 mW of the program macro state.
   The activity comes from a run without cell delays, so glitch power is
