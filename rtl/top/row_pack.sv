@@ -23,6 +23,12 @@ module row_pack
 
   localparam int HALF = NUM_COLUMNS / 2;
 
+  // Copies of the read pointer, each selecting a slice of the output
+  // multiplexer, so that no copy drives more than about 40 selects
+  localparam int SELECT_COPIES = 8;
+  localparam int ENTRY_BITS = BEAT_BITS + NUM_COLUMNS + 1;
+  localparam int SLICE_BITS = (ENTRY_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+
   logic phase;
 
   logic                   beat_valid;
@@ -33,15 +39,27 @@ module row_pack
   logic                   beat_open;
   logic                   beat_load;
 
-  logic                   skid_valid;
-  logic [BEAT_BITS-1:0]   skid_data;
-  logic [NUM_COLUMNS-1:0] skid_user;
-  logic                   skid_last;
-
-  logic main_free;
+  // Two-entry output skid buffer.
+  // Beats are written into the entry under the write pointer and read out
+  // of the entry under the read pointer through a multiplexer behind the
+  // registers. m_axis_tready moves only the read pointer and the two valid
+  // bits, so it reaches a few registers instead of the whole output beat,
+  // and an entry is written only while it is empty, which the registers
+  // alone decide.
+  logic [1:0]                    entry_valid;
+  logic [1:0][ENTRY_BITS-2:0]    entry_body;
+  logic [1:0][ENTRY_BITS-1:0]    entry;
+  logic [1:0]                    entry_last;
+  logic                          write_pointer;
+  logic                          read_pointer;
+  logic [SELECT_COPIES-1:0]      read_select;
+  logic                          full;
+  logic                          pop;
+  logic [ENTRY_BITS-1:0]         head;
 
   // Split the row into two beats
-  assign beat_move = beat_valid && !skid_valid;
+  assign full = entry_valid[write_pointer];
+  assign beat_move = beat_valid && !full;
   assign beat_open = !beat_valid || beat_move;
   assign beat_load = row_valid && beat_open;
   assign row_taken = beat_load && phase;
@@ -68,63 +86,74 @@ module row_pack
     end
   end
 
-  // Hold the output while stalled
-  assign main_free = !m_axis_tvalid || m_axis_tready;
+  // Write a moving beat into the empty entry under the write pointer.
+  // The last flags are reset, so that m_axis_tlast is known from reset on.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (beat_move && write_pointer == index[0]) begin
+        entry_body[index] <= {beat_user, beat_data};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_last <= 2'b00;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (beat_move && write_pointer == index[0]) begin
+          entry_last[index] <= beat_last;
+        end
+      end
+    end
+  end
+
+  // Read the entry under the read pointer
+  assign m_axis_tvalid = entry_valid[read_pointer];
+  assign pop = m_axis_tvalid && m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !reset_early_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (main_free) begin
-      m_axis_tvalid <= skid_valid || beat_move;
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      read_select <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (beat_move && write_pointer == index[0]) begin
+          entry_valid[index] <= 1'b1;
+        end else if (pop && read_pointer == index[0]) begin
+          entry_valid[index] <= 1'b0;
+        end
+      end
+      if (beat_move) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
+        read_select <= ~read_select;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-    end else if (main_free) begin
-      skid_valid <= 1'b0;
-    end else if (beat_move) begin
-      skid_valid <= 1'b1;
+  // Output multiplexer, each slice on its own copy of the read pointer
+  assign entry[0] = {entry_last[0], entry_body[0]};
+  assign entry[1] = {entry_last[1], entry_body[1]};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+      head[bit_index] = read_select[bit_index / SLICE_BITS] ? entry[1][bit_index] : entry[0][bit_index];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_tlast <= 1'b0;
-    end else if (main_free && skid_valid) begin
-      m_axis_tlast <= skid_last;
-    end else if (main_free && beat_move) begin
-      m_axis_tlast <= beat_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (main_free && skid_valid) begin
-      m_axis_tdata <= skid_data;
-      m_axis_tuser <= skid_user;
-    end else if (main_free && beat_move) begin
-      m_axis_tdata <= beat_data;
-      m_axis_tuser <= beat_user;
-    end
-  end
-
-  // Copy every moving beat into the skid register, so that its enable
-  // does not wait for the late tready
-  always_ff @(posedge clk) begin
-    if (beat_move) begin
-      skid_data <= beat_data;
-      skid_user <= beat_user;
-      skid_last <= beat_last;
-    end
-  end
+  assign {m_axis_tlast, m_axis_tuser, m_axis_tdata} = head;
 
   // Count a row when its second beat leaves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_sent <= 1'b0;
     end else begin
-      row_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      row_sent <= pop && m_axis_tlast;
     end
   end
 
