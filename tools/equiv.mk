@@ -7,7 +7,7 @@ EQUIV_RUN := tools/equiv.sh
 # minutes while routing runs share the machine
 EQUIV_ENV := THREADS=4 MEMORY_GB=8 WALL_S=480 LIBS="$(LIBS_SS)" TIE_LOW="$(TIE_LOW)"
 
-.PHONY: equiv equiv-clock-gate equiv-engine equiv-top
+.PHONY: equiv equiv-clock-gate equiv-clock-mux equiv-engine equiv-top
 
 # Run the levels one after the other, even under make -j
 .NOTPARALLEL: equiv
@@ -21,6 +21,13 @@ equiv-clock-gate:
 	  REFERENCE="rtl/lib/clock_gate.sv" NETLIST=flow/common/asap7_clock_gate.v \
 	  $(EQUIV_RUN) $(EQUIV_BUILD)/clock_gate
 
+# Prove the cells of the clock multiplexer, which the top's synthesis and
+# reference read in place of the behavioural multiplexer, against it
+equiv-clock-mux:
+	@env $(EQUIV_ENV) LEVEL=clock_mux TOP=clock_mux CLOCKS=clk0 CONTROL_RULE=off \
+	  REFERENCE="rtl/lib/clock_mux.sv" NETLIST=flow/common/asap7_clock_mux.v \
+	  $(EQUIV_RUN) $(EQUIV_BUILD)/clock_mux
+
 # Prove the last netlist that each level's flow wrote against its RTL.
 # Run the flow first; the check takes whatever database it left.
 equiv-engine: equiv-clock-gate
@@ -30,7 +37,7 @@ equiv-engine: equiv-clock-gate
 
 # The control rule is off at the top because it runs on one clock only, so
 # glitches and clock crossings are left to the crossing check
-equiv-top: equiv-clock-gate
+equiv-top: equiv-clock-gate equiv-clock-mux
 	@env $(EQUIV_ENV) LEVEL=top TOP=$(TOP) CLOCKS="clk hclk tck scan_clk" CONTROL_RULE=off BLACKBOX=$(ENGINE) \
 	  REFERENCE="$(TOP_SYNTH_SOURCES)" DATABASES=$(TOP_BUILD) STAGES=$(TOP_SYNTH_DIR)/stages \
 	  $(EQUIV_RUN) $(EQUIV_BUILD)/top

@@ -56,6 +56,13 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# Keep the instantiated cells of the clock multiplexers as they are
+set muxes [get_cells -hierarchical -quiet {*u_mux_cell *u_select_cell}]
+puts "synthesis: [llength $muxes] clock multiplexer cells kept"
+if {[llength $muxes] > 0} {
+  set_dont_touch $muxes
+}
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # Write the netlist and the records
