@@ -34,6 +34,84 @@ report_clock_skew > $out/5_cts_skew.txt
 report_clock_latency -include_internal_latency > $out/5_cts_latency.txt
 stage_summary $out 5_cts_tree [list clock_cells $clock_cells]
 
+# Buffer the test clock port.
+# The port buffering at placement leaves out scan_clk, which the main
+# mode holds at 0, so its buffer is placed here, before the test mode is
+# timed.
+set port_buffer [insert_buffer -net scan_clk -buffer_cell BUFx12f_ASAP7_75t_L \
+  -buffer_name scan_clk_port -net_name scan_clk_port]
+puts "cts: scan_clk port buffer [get_full_name $port_buffer]"
+
+# Time the test mode beside the main mode
+source flow/top/test_mode.tcl
+estimate_parasitics -placement
+
+# Mean test-mode clock arrival of the core and the fabric registers.
+# The main mode tells which tree each register hangs on; in test mode
+# both carry scan_clk.
+proc tree_pins {clock} {
+  lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {get_full_name $pin}
+}
+proc test_tree_mean {arrivals pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {[dict exists $arrivals $pin]} {
+      set sum [expr {$sum + [dict get $arrivals $pin]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no test-mode arrival at the registers of a tree"
+  }
+  expr {$sum / $count}
+}
+proc test_means {core_pins fabric_pins} {
+  set_mode shift
+  set found [::clock_arrival::sinks scan_clk]
+  set_mode func
+  set arrivals {}
+  dict for {pin time} [dict get $found shift_ss] {
+    dict set arrivals [get_full_name $pin] $time
+  }
+  list [test_tree_mean $arrivals $core_pins] [test_tree_mean $arrivals $fabric_pins]
+}
+set core_pins [tree_pins clk]
+set fabric_pins [tree_pins hclk]
+lassign [test_means $core_pins $fabric_pins] core_mean fabric_mean
+puts [format "cts: test-mode mean arrival at ss, core %.1f ps (%d registers), fabric %.1f ps (%d registers)" \
+  $core_mean [llength $core_pins] $fabric_mean [llength $fabric_pins]]
+
+# Delay the fabric tree in test mode to the core tree's mean arrival.
+# The fabric tree is shorter than the core tree, which spans the L and
+# starts the engines early by their own insertion delay. The buffers go on
+# the fabric multiplexer's test-clock input alone, so the main mode's
+# clocks keep their trees, and paths between the two trees, crossings in
+# the main mode, start near equal clocks in test mode. The chain stops
+# within half a buffer of the mean.
+set chain_pin [get_pins u_fabric_clock_mux.u_mux_cell/B1]
+set chain_cells 0
+set gap [expr {$core_mean - $fabric_mean}]
+while {$gap > 8.0 && $chain_cells < 60} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $chain_pin \
+    -buffer_name scan_clk_fabric_delay -net_name scan_clk_fabric_delay
+  incr chain_cells
+  if {$chain_cells % 4 == 0 || $gap < 80.0} {
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [test_means $core_pins $fabric_pins] core_mean fabric_mean
+    set gap [expr {$core_mean - $fabric_mean}]
+    puts [format "cts: %d delay buffers, fabric %.1f ps against core %.1f ps" $chain_cells $fabric_mean $core_mean]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [test_means $core_pins $fabric_pins] core_mean fabric_mean
+puts [format "cts: test-mode fabric delay of %d buffers, mean arrival at ss core %.1f ps, fabric %.1f ps" \
+  $chain_cells $core_mean $fabric_mean]
+read_test_constraints
+test_summary $out 5_cts_tree
+
 # Repair setup at the slow corner, then hold at both corners.
 # The hold margin covers the few picoseconds that flat timing finds at
 # the engine pins beyond what the engine's views give.
@@ -45,9 +123,11 @@ check_placement -verbose
 set repair_cells [expr {[design_cells] - $before}]
 puts "cts: $repair_cells cells added by repair"
 
-# Report both corners
+# Report both corners and the test mode
 estimate_parasitics -placement
-stage_summary $out 5_cts [list clock_cells $clock_cells repair_cells $repair_cells]
+stage_summary $out 5_cts [list clock_cells $clock_cells repair_cells $repair_cells \
+  test_delay_cells $chain_cells test_core_mean_ps [format %.1f $core_mean] test_fabric_mean_ps [format %.1f $fabric_mean]]
+test_summary $out 5_cts
 
 write_db $out/5_cts.odb
 puts "cts: wrote $out/5_cts.odb"

@@ -9,12 +9,15 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/common/summary.tcl
+source flow/top/test_mode.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.2
 
 # Time the routed layout on its extracted wires
 read_spef -corner ss $::env(ECO_SPEF_SS)
 read_spef -corner ff $::env(ECO_SPEF_FF)
+read_spef -corner shift_ss $::env(ECO_SPEF_SS)
+read_spef -corner shift_ff $::env(ECO_SPEF_FF)
 set block [ord::get_db_block]
 set start [clock seconds]
 set cells_before [design_cells]
@@ -143,13 +146,19 @@ proc near_mean {insts} {
 
 # Judge a trial change against the state before it
 proc trial_slack {endpoint insts base} {
-  lassign $base tns hold_ss hold_ff
+  lassign $base tns hold_ss hold_ff hold_test
   set slack [get_property [lindex [find_timing_paths -path_delay max -corner ss -to $endpoint] 0] slack]
   set kept [expr {[hold_through $insts] >= $::hold_floor && [near_mean $insts]
     && [sta::worst_slack -min -corner ss] >= min($hold_ss, $::hold_floor)
     && [sta::worst_slack -min -corner ff] >= min($hold_ff, $::hold_floor)
+    && [test_hold] >= min($hold_test, $::hold_floor)
     && [sta::total_negative_slack -max -corner ss] >= $tns - 0.05}]
   expr {$kept ? $slack : -1e9}
+}
+
+# Worst hold slack of the test mode's scenes
+proc test_hold {} {
+  tcl::mathfunc::min {*}[lmap scene [test_scenes] {sta::worst_slack -min -scene $scene}]
 }
 
 # Move the far half of a driver's loads to a copy of it
@@ -321,7 +330,7 @@ proc repair_worst_path {} {
   set endpoint [get_property $path endpoint]
   set slack [get_property $path slack]
   set base [list [sta::total_negative_slack -max -corner ss] \
-    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
+    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [test_hold]]
   set block [ord::get_db_block]
 
   # Collect the path's drivers and their side loads
@@ -397,9 +406,13 @@ proc repair_worst_path {} {
     undo_split $record
   }
 
-  # A later clock for the failing registers of the endpoint's leaf
-  set register [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
-  foreach how {parallel series} {
+  # A later clock for the failing registers of the endpoint's leaf.
+  # An output port has no register to clock later.
+  set register NULL
+  if {![get_property $endpoint is_port]} {
+    set register [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+  }
+  foreach how [expr {$register eq "NULL" ? {} : {parallel series}}] {
     foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
       if {[dict exists $::banned "[$register getName] $cell $how"]} continue
       set record [delay_clock $endpoint $cell $how]
@@ -645,8 +658,11 @@ write_spef $out/${to}_ss.spef
 file copy -force $out/${to}_ss.spef $out/${to}_ff.spef
 read_spef -corner ss $out/${to}_ss.spef
 read_spef -corner ff $out/${to}_ff.spef
+read_spef -corner shift_ss $out/${to}_ss.spef
+read_spef -corner shift_ff $out/${to}_ff.spef
 set cells_added [expr {[design_cells] - $cells_before}]
 stage_summary $out $to [list scan_wire_pct [format %.2f $scan_share]]
+test_summary $out $to
 puts [format "eco: after, setup %.1f ps (TNS %.1f ps) at ss, hold %.1f ps at ss and %.1f ps at ff" \
   [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
   [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]

@@ -8,6 +8,7 @@ source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/common/summary.tcl
 source flow/common/scan_trace.tcl
+source flow/top/test_mode.tcl
 
 # Fill every gap in the rows.
 # Plain fillers only, because decap cells placed after routing can break
@@ -73,3 +74,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
 stage_summary $out 6_final [list scan_wire_pct [format %.2f $scan_share]]
+test_summary $out 6_final

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/common/summary.tcl
+source flow/top/test_mode.tcl
 source flow/top/congestion.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -27,8 +28,10 @@ if {$short > 0} {
 }
 estimate_parasitics -global_routing
 stage_summary $out 6_1_groute_first
+test_summary $out 6_1_groute_first
 
-# Repair hold on the routed wires, then route the changed nets again.
+# Repair hold on the routed wires, in both modes, then route the changed
+# nets again.
 # Slew, load and fanout were repaired at placement and setup after the
 # tree. Here a design repair also buffers every net into or over an engine
 # against crosstalk, which no limit asks for (10,000 buffers), and a setup
@@ -52,6 +55,7 @@ if {$short > 0} {
 estimate_parasitics -global_routing
 check_placement -verbose
 stage_summary $out 6_1_groute [list repair_cells $repair_cells overflow_tracks $overflow overflow_real_tracks $short]
+test_summary $out 6_1_groute
 
 write_db $out/6_1_groute.odb
 puts "groute: wrote $out/6_1_groute.odb"

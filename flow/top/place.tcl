@@ -135,16 +135,22 @@ puts [format "place: input datapath in the spine from y %.1f to %.1f um" $top [e
 set datapath_bottom $top
 
 # Stand the output stage over the stream-out pins at the foot of the
-# vertical spine. m_axis_tready enables all of it with 300 ps left after
-# the sink's budget, and the data flops drive the pins within the same
-# budget, so neither may stretch up the spine after the collection logic.
-# Each flop keeps its load mux beside it, or every data, feedback and
+# vertical spine. The two entries of the output skid buffer reach the pins
+# through the output multiplexer within 300 ps after the sink's budget, so
+# they may not stretch up the spine after the collection logic. The data
+# bits of both entries stand in two bands, bit i of each over pin i, and
+# each flop keeps its load mux beside it, or every data, feedback and
 # enable wire crosses the band's edge.
 set spine_left [expr {$notch_x + 2.5}]
 set spine_right [expr {[lindex $column_x 2] - 2.5}]
 set bottom 1.35
-foreach pattern {u_row_pack.m_axis_tdata* u_row_pack.skid_data*} {
-  set bits [register_bits $block $pattern 0 255]
+# Each entry's body holds the 256 data bits and then the 8 null flags, so
+# the second entry's data starts at bit 264.
+foreach first {0 264} {
+  set bits [register_bits $block u_row_pack.entry_body* $first [expr {$first + 255}]]
+  if {[llength $bits] != 256} {
+    error "place: [llength $bits] output stage flops from bit $first, not 256"
+  }
   set height [expr {ceil([llength $bits] * 2.8 / ($spine_right - $spine_left)) * 0.27}]
   place_band $bits $spine_left [expr {$spine_right - $spine_left}] [expr {$bottom + $height}] 2.8
   set bottom [expr {$bottom + $height + 0.54}]

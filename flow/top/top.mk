@@ -8,7 +8,8 @@ TOP_VIEWS := $(TOP_BUILD)/views
 
 # Sources, with the engine as a black box and the kit's clock gate
 TOP_RTL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SYNTH_SOURCES := $(filter-out rtl/lib/clock_gate.sv,$(TOP_RTL)) flow/common/asap7_clock_gate.v
+TOP_SYNTH_SOURCES := $(filter-out rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv,$(TOP_RTL)) flow/common/asap7_clock_gate.v \
+  flow/common/asap7_clock_mux.v
 TOP_SDC := constraints/top/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/top/*.sdc)
 
@@ -31,11 +32,12 @@ TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_SYNTH_DIR) \
   SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" THREADS=$(THREADS)
 TOP_LAYOUT_ENV := OUT=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) DONT_USE="$(LAYOUT_DONT_USE)" \
   LIBS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
-  LIBS_SS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LIBS_FF="$(LIBS_FF) $(ENGINE_VIEW_FF)" ENGINE_CHAINS=$(ENGINE_CHAINS)
+  LIBS_SS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LIBS_FF="$(LIBS_FF) $(ENGINE_VIEW_FF)" ENGINE_CHAINS=$(ENGINE_CHAINS) \
+  TEST_SDC=constraints/top/shift.sdc
 
 # Inputs that every timed stage reads
 TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/constraints.tcl \
-  flow/common/summary.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
+  flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
 
 TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-place \
   top-route-estimate top-cts top-groute top-route top-final top-eco top-bumps top-check top-picture
