@@ -42,6 +42,49 @@ set port_buffer [insert_buffer -net scan_clk -buffer_cell BUFx12f_ASAP7_75t_L \
   -buffer_name scan_clk_port -net_name scan_clk_port]
 puts "cts: scan_clk port buffer [get_full_name $port_buffer]"
 
+# Repeat the test clock on its way across the L.
+# The port is on the west edge and the core multiplexer at the inner
+# corner, about 230 um away, where one buffer's wire breaks the slew
+# limit. Loads more than 110 um from their driver get a repeater halfway
+# to them, again down the line until none is that far.
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set net [[[[ord::get_db_block] findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+set repeaters 0
+while {$repeaters < 4} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  lassign [pin_place $driver] x0 y0
+  set far {}
+  set far_x 0.0
+  set far_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_place $iterm] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > 110.0} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set far_x [expr {$far_x + $x1}]
+      set far_y [expr {$far_y + $y1}]
+    }
+  }
+  if {![llength $far]} break
+  set x [expr {($x0 + $far_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($y0 + $far_y / [llength $far]) / 2.0 / $dbu}]
+  set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+    -buffer_name scan_clk_repeat -net_name scan_clk_repeat]
+  incr repeaters
+  puts [format "cts: scan_clk repeater %s at %.1f %.1f um for %d loads" [get_full_name $repeater] $x $y [llength $far]]
+  set net [[[[ord::get_db_block] findInst [get_full_name $repeater]] findITerm Y] getNet]
+}
+detailed_placement
+
 # Time the test mode beside the main mode
 source flow/top/test_mode.tcl
 estimate_parasitics -placement

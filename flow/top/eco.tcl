@@ -566,6 +566,29 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$made == 0} break
 }
 
+# Repair hold on the routed wires, in both modes.
+# The detailed route moves hold by some picoseconds from the global
+# routes that the last hold repair saw. The repair keeps setup, and each
+# cell that it adds or resizes is legalized with the others locked and
+# routed again below.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set hold_before [list [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [test_hold]]
+repair_timing -hold -hold_margin 3
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+    incr hold_cells
+  }
+}
+legalize
+puts [format "eco: hold repair changed %d cells; hold before %.1f, %.1f and %.1f ps, after %.1f, %.1f and %.1f ps (ss, ff, test)" \
+  $hold_cells {*}$hold_before [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [test_hold]]
+
 # Remove the wires of every net on a changed cell
 foreach name [dict keys $changed] {
   set inst [$block findInst $name]
