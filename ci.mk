@@ -7,7 +7,9 @@ CI_BUILD := build/ci
 CI_CASES := workload random directed_keys directed_offsets directed_stream limits
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci lint bench early check-targets flow-ci model-check equiv-ci
+CI_LAYOUT_CHECKS := constrained,exceptions,macros,grid,routing,slack
+
+.PHONY: ci lint bench early check-targets flow-ci model-check equiv-ci layout-gates router-gates
 
 # Lint the whole design
 lint:
@@ -47,12 +49,33 @@ own-checks-ci: flow-ci
 # Build both levels as far as the flow goes
 flow-ci: engine top
 
+# Hold each routed level to the sign-off command's checks of unconstrained
+# endpoints, constraints that match nothing, macros, supply connections,
+# unrouted or shorted nets and slack. A miss that signoff/pending lists
+# leaves the run open, which passes here; any other fails it.
+layout-gates: flow-ci
+	$(SIGNOFF) run signoff/jpe_engine.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_BUILD)/layout_engine
+	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_BUILD)/layout_top
+
+# Fail on a violation that the router left in a level's last route,
+# unless signoff/pending lists that level's drc item
+router-gates: flow-ci
+	@for entry in jpe_engine:$(ENGINE_BUILD)/7_route_drc.rpt jpe_top:$(TOP_BUILD)/7_eco_drc.rpt; do \
+	  level=$${entry%%:*}; report=$${entry#*:}; \
+	  [ -f $$report ] || { echo "router-gates: $$level: no router report $$report"; exit 1; }; \
+	  count=$$(grep -c 'violation type:' $$report || true); \
+	  if [ "$$count" -gt 0 ] && ! grep -q "^$$level:drc " signoff/pending; then \
+	    echo "router-gates: $$level: $$count router violations in $$report, not listed in signoff/pending"; exit 1; \
+	  fi; \
+	  echo "router-gates: $$level: $$count router violations in $$report"; \
+	done
+
 # Prove each level's last netlist equal to its RTL
 equiv-ci: flow-ci
 	$(MAKE) --no-print-directory equiv
 
 ci: | $(CI_BUILD)
-ci: lint model-check bench flow-ci early check-targets equiv-ci own-checks-ci
+ci: lint model-check bench flow-ci router-gates layout-gates early check-targets equiv-ci own-checks-ci
 	@echo "ci: all checks passed"
 
 model-check: | $(CI_BUILD)
