@@ -566,6 +566,37 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$made == 0} break
 }
 
+# Put a buffer back at every data port that a repair left without one.
+# The setup repairs after placement may take out a port's buffer, so that
+# the port meets logic directly. Clock ports keep the tree's buffers.
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk tck scan_clk}} continue
+  set bare 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    set bare [expr {$driver ne "NULL" && ![is_buffer [$driver getInst]]}]
+  }
+  if {!$bare} continue
+  set buffer [insert_buffer -net [$bterm getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buffer -net_name port_buffer]
+  dict set changed [get_full_name $buffer] 1
+  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+  incr port_cells
+}
+legalize
+puts "eco: $port_cells port buffers put back"
+
 # Repair hold on the routed wires, in both modes.
 # The detailed route moves hold by some picoseconds from the global
 # routes that the last hold repair saw. The repair keeps setup, and each

@@ -163,11 +163,11 @@ top-check: top-place
 	@env LEVEL=top DESIGN=$(TOP_BUILD)/4_place.def LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" ENGINE_CHAINS=$(ENGINE_CHAINS) \
 	  $(PNR_RUN) flow/check/targets.tcl
 
-top-picture: top-final
+top-picture: top-eco
 	@$(STAGE) top-picture $(TOP_BUILD) \
-	  "flow/common/picture.tcl $(TOP_BUILD)/6_final.def" \
+	  "flow/common/picture.tcl $(TOP_BUILD)/7_eco.def" \
 	  "$(TOP_BUILD)/jpe_top_final.png" -- \
-	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" DEF=$(TOP_BUILD)/6_final.def \
+	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" DEF=$(TOP_BUILD)/7_eco.def \
 	  IMAGE=$(TOP_BUILD)/jpe_top_final.png \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl
 
