@@ -51,9 +51,12 @@ $(CHECK_CELLS): checks/cell_models.tcl
 # since the flow writes its stages in order.
 check_database = $(shell ls -t build/$(1)/[4-9]_*.odb 2>/dev/null | grep -v estimate | head -n 1)
 check_export = $(CHECKS)/$(1)/$(basename $(notdir $(call check_database,$(1))))
-check_final = $(firstword $(wildcard build/$(1)/views/$(1).v build/$(1)/*_final.v))
+# The hand-off layout of each level is the last that its flow writes: the
+# engine's final stage and the top's ECO stage.
+check_handoff = $(if $(filter jpe_top,$(1)),build/jpe_top/7_eco,build/$(1)/8_final)
+check_final = $(firstword $(wildcard $(call check_handoff,$(1)).v))
 check_netlist = $(or $(call check_final,$(1)),$(call check_export,$(1)).v)
-check_spef = $(or $(firstword $(wildcard build/$(1)/views/$(1).spef build/$(1)/*_final.spef)),$(call check_export,$(1)).spef)
+check_spef = $(or $(firstword $(wildcard $(call check_handoff,$(1)).spef $(call check_handoff,$(1))_ss.spef)),$(call check_export,$(1)).spef)
 
 CHECK_ENGINE_NETLIST ?= $(call check_netlist,jpe_engine)
 CHECK_TOP_NETLIST ?= $(call check_netlist,jpe_top)
