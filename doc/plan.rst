@@ -315,7 +315,10 @@ Top units
      - Takes rows from the engines in dispatch order, which is engine order.
    * - ``row_pack``
      - ``clk``
-     - Packs each row into two output beats behind an output skid buffer.
+     - Packs each row into two output beats behind a two-entry output
+       skid buffer. ``m_axis_tready`` moves only its read pointer and valid
+       bits, and the entries reach the pins through a multiplexer driven by
+       eight copies of the read pointer.
    * - ``ahb_regs``
      - ``hclk``
      - AHB-Lite slave with the control and status registers.
@@ -542,6 +545,14 @@ the interface specification, section Resets.
 In test mode the ``clock_mux`` wrappers put ``scan_clk`` on the core and
 fabric clock trees, and the ``reset_sync`` wrappers pass their reset port
 through unchanged. Every clock gate takes ``scan_en`` on its test enable.
+Synthesis builds each ``clock_mux`` from one AND-OR cell and an inverter, so
+that each clock reaches the tree through one arc. The core tree spans the L
+and starts the engines early by their own insertion delay, so it is far
+longer than the fabric tree. In test mode the paths between the two trees
+are timed on one clock, and the layout delays the fabric tree's test clock
+input, and only that input, by a buffer chain to the core tree's mean
+arrival. Every repair after the clock tree sees the test mode beside the
+main mode.
 
 Three structures cross between the clocks, and nothing else does:
 
@@ -693,13 +704,13 @@ outline of 111.888 x 171.72 um the regions are as follows.
      - x (um)
      - y (um)
    * - West, middle and east engine columns
-     - 0-111.888, 123.876-235.764, 259.740-371.628
+     - 0-111.888, 123.552-235.440, 259.200-371.088
      -
-   * - Channel between west and middle columns (11.988 um)
-     - 111.888-123.876
+   * - Channel between west and middle columns (11.664 um)
+     - 111.888-123.552
      -
-   * - Vertical spine (23.976 um)
-     - 235.764-259.740
+   * - Vertical spine (23.76 um)
+     - 235.440-259.200
      - 0-355.32
    * - South, middle and north engine rows
      -
@@ -708,23 +719,22 @@ outline of 111.888 x 171.72 um the regions are as follows.
      -
      - 171.72-183.60
    * - Horizontal spine (39.96 um)
-     - 0-371.628
+     - 0-371.088
      - 355.32-395.28
    * - Notch (decompressor)
-     - 235.764-371.628
+     - 235.440-371.088
      - 395.28-567.0
 
-The full rectangle is 371.628 x 567.0 um and the notch is 135.864 x 171.72
-um, so the L covers 210,713 - 23,331 = 187,382 um2, against the 191,484 um2
-that the plan estimated. An earlier top floorplan on an engine abstract of
-112.32 um width covered 188,043 um2. The eight engines take 153,707 um2,
-which leaves 33,675 um2 of spines and channels, and the top's cells take
-6,570 um2 of it in the first placement on the final engine views. The spine
-widths are therefore set by wiring, not by cells.
+The full rectangle is 371.088 x 567.0 um and the notch is 135.648 x 171.72
+um, so the L covers 210,406.9 - 23,293.5 = 187,113.4 um2, against the
+191,484 um2 that the plan estimated. The eight engines take 8 x 19,213.4 =
+153,707.3 um2, which leaves 33,406.1 um2 of spines and channels, and the
+top's cells take about 6,600 um2 of it at placement on the final engine
+views. The spine widths are therefore set by wiring, not by cells.
 
 ::
 
-          x=0                 235.8 259.7    371.6
+          x=0                 235.4 259.2    371.1
       y=567 +-------+--+-------+
             |  NW   |  |  NM   |  notch (decompressor)
     y=395.3 +-------+--+-------+--v--------+
@@ -844,6 +854,35 @@ The engine's static drop on its workload activity is 0.276% on VDD and
 0.241% on VSS, within its 0.4% share. This figure is an estimate, because the
 macros' power is only what their Liberty and the added 0.25 mW state.
 The top's drop has not been measured yet.
+
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section on. Its last
+changes came from reports and failing tests of the first full pass: the
+program staging write (the mutation base run), row credits during BIST (a
+failing test), and the two-entry output skid buffer (the top's setup miss
+from ``m_axis_tready`` into the output stage and its test-mode hold). A later
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
+At freeze the outline figures that the 62% starting utilization gives are
+those derived under Floorplan above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Engine outline
+     - 111.888 x 171.72 um, 19,213.4 um2 (core 109.728 x 169.56 um at 62%
+       of 11,534 um2 of cells and macros)
+   * - L outline
+     - 371.088 x 567.0 um less the 135.648 x 171.72 um notch
+   * - L area
+     - 187,113.4 um2, of which the eight engines take 153,707.3 um2
 
 
 Known weaknesses
