@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, and each
 fault shown with a failing case was fixed in the plan. The table keeps every
 finding with the test or run that covers it. Bench runs are named by their
-``test=`` argument, and every one of the ten passes in the sign-off
+``test=`` argument, and every one of the eleven passes in the sign-off
 command's bench check. The runs record gives the layout runs named here.
 
 .. list-table::
@@ -107,7 +107,8 @@ command's bench check. The runs record gives the layout runs named here.
      - ``test=reset_tap``, and the four-state reset simulation (no unknown
        control output, no BIST start)
      - Closed. ``test=reset_tap`` passes, and the reset simulation passes
-       on the RTL and on the netlists of the earlier engine layout.
+       on the RTL and on the final netlists of both levels (layout of
+       commit fec9f87).
    * - DR-9
      - A cut of a 24 um horizontal spine west of the inner corner crossed
        about 950 top wires against about 656 usable tracks.
@@ -117,7 +118,8 @@ command's bench check. The runs record gives the layout runs named here.
        and ``collect`` sits at the corner.
      - Top global route congestion map, committed in the run record
      - Closed. The routed top's global route has no overflow beyond the
-       real tracks (39 to 160 tracks over the router's 20% reserve by run),
+       real tracks (39 to 160 tracks over the router's 20% reserve by run;
+       160 on the layout of commit 8ceeabc, all in the horizontal spine),
        and the detailed route has no violation. The congestion maps are in
        the run record (``runs/top_congestion.png``).
    * - DR-10
@@ -131,11 +133,11 @@ command's bench check. The runs record gives the layout runs named here.
        by R2-5.
      - ``signoff`` ir at both levels on the peak-load workload, and the
        project's script that adds the two levels' drops per rail
-     - Open. The engine's drop is 0.276% on VDD and 0.241% on VSS against
-       its 0.4%, an estimate. The top's fixed grid reads 1.47% and 1.49% on
-       a rerouted copy, which would sum to 1.75% and 1.73% against 2.4%,
-       but sign-off has not read the committed layout and the sum check
-       has not been rerun.
+     - Closed. The engine's drop is 0.276% on VDD and 0.241% on VSS
+       against its 0.4%, and the top's second whole run reads 1.47% and
+       1.73% against its 2.0%; the project's sum check gives 1.75% and
+       1.97% against 2.4%. Both are estimates, since the macros' power is
+       what their views state.
    * - DR-11
      - About five hold buffers on each of an engine's 856 SRAM inputs add
        about 4,300 cells after the clock tree, so eight engines place about
@@ -206,9 +208,9 @@ resolved in the specification as follows.
        alternating on one 50 um grid. The denser reading is used only if
        the customer confirms it.
      - ``signoff`` ir at the top with those bump sources
-     - Open. The top's first whole sign-off run, on 36 VDD and 35 VSS
-       bumps alternating on one 50 um grid, read 16.15% on VDD and 3.79%
-       on VSS, from a cell row cut off from the grid under the notch and a
-       sparse M8 and M9. With the grid fixed, a rerouted copy reads 1.47%
-       and 1.49% against the top's 2.0%. Sign-off has not yet read the
-       committed layout.
+     - Closed. The grid is designed and signed off with power and ground
+       bumps alternating on one 50 um grid. The first whole top run read
+       16.15% and 3.79% from a cell row cut off from the grid under the
+       notch and a sparse M8 and M9; with the grid fixed, the second whole
+       run, on 108 VDD and 105 VSS source points, reads 1.47% and 1.73%
+       against 2.0%.

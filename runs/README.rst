@@ -263,6 +263,46 @@ and sign-off runs, each group in the order in which its runs were made.
      - 160
      - 0
      - 52,321 cells
+   * - Top, output skid buffer and test mode (`second pass <top_second_pass.rst>`_)
+     - e1e4b10
+     - top
+     - routed, ECO, GDS
+     - +1.2
+     - 0.0
+     - +5.6
+     - 35
+     - 0
+     - 45,530 cells
+   * - Top, scan clock repeaters and hold after route (`second pass <top_second_pass.rst>`_)
+     - 8ceeabc
+     - top
+     - routed, ECO, GDS
+     - -2.6
+     - -3.8
+     - +5.4
+     - 160
+     - 0
+     - 45,937 cells
+   * - Top, port buffers put back (`second pass <top_second_pass.rst>`_)
+     - fec9f87
+     - top
+     - routed, ECO, GDS
+     - -2.4
+     - -3.6
+     - +5.4
+     - 160
+     - 0
+     - 45,941 cells
+   * - Top trial, 78 nm cut pitch on the rail stacks (`second pass <top_second_pass.rst>`_)
+     - fec9f87, work tree
+     - top
+     - routed, ECO, 12 router violations
+     - +15.3
+     - 0.0
+     - +9.6
+     - 41
+     - 12
+     - 44,432 cells
    * - Engine early check
      - 604d564
      - engine
@@ -403,6 +443,26 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - 43,403 cells
+   * - Top sign-off, slack, electrical and clocks (`second pass <top_second_pass.rst>`_)
+     - e1e4b10 layout
+     - top
+     - PARTIAL; slack passes, slew 0.332 ns on scan_clk
+     - +21.2
+     - --
+     - +1.8
+     - --
+     - --
+     - 45,530 cells
+   * - Top second whole sign-off (`second pass <top_second_pass.rst>`_)
+     - 8ceeabc layout
+     - top
+     - sign-off FAIL, 23 checks pass; stale rows, drc, electrical, levels, record
+     - +11.9
+     - --
+     - +5.2
+     - --
+     - --
+     - 45,937 cells
 
 Records
 -------
@@ -416,6 +476,7 @@ Records
 * `Gate-level runs from a random start state <gate_level_start.rst>`_
 * `Mutants base run <mutants_base_run.rst>`_
 * `Engine sign-off <engine_signoff.rst>`_
+* `Top second pass: test mode, output stage and second whole run <top_second_pass.rst>`_
 
 Pictures
 --------
@@ -446,6 +507,14 @@ To renew a picture, run its target and then the script, for example::
      - Top placement of the first floorplan (the run with 6,383 tracks of
        overflow)
      - ``make top-picture`` at commit 6188a33, reduced
+   * - ``top_final.png``
+     - Routed top after the ECO stage, layout of commit fec9f87
+     - ``make top-picture``, reduced
+   * - ``top_congestion.png``
+     - Global-route congestion map of the top, layout of commit 8ceeabc
+       (the same placement as fec9f87), 160 tracks over the 20% reserve,
+       none beyond the real tracks
+     - ``make top-groute``, copied
    * - ``top_congestion_placed.png``
      - Congestion map of the top placement on the final engine views, with
        763 tracks of overflow
