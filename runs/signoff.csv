@@ -15,17 +15,17 @@ jpe_engine,timed_endpoints,44674
 jpe_engine,wire_length_um,298956
 jpe_top,bench_beats_per_kcycle,1000
 jpe_top,bench_engines,8
-jpe_top,cell_area_um2,6722.17
+jpe_top,cell_area_um2,7066.14
 jpe_top,core_area_um2,210407
 jpe_top,die_area_um2,210407
-jpe_top,excepted_endpoints,2576
+jpe_top,excepted_endpoints,2588
 jpe_top,exceptions,25
-jpe_top,hold_slack_ns,-0.276446
+jpe_top,hold_slack_ns,0.005192
 jpe_top,max_delays_ns,0.714
 jpe_top,period_ns,0.714
-jpe_top,power_mw,217.385
-jpe_top,setup_slack_ns,0.007975
-jpe_top,synth_cells,31855
+jpe_top,power_mw,218.478
+jpe_top,setup_slack_ns,0.011968
+jpe_top,synth_cells,31268
 jpe_top,throughput_beats_per_kcycle_at_8_engines,1000
-jpe_top,timed_endpoints,76496
-jpe_top,wire_length_um,853492
+jpe_top,timed_endpoints,76575
+jpe_top,wire_length_um,890498
