@@ -224,7 +224,8 @@ The ECO stage of commit fec9f87 puts the four port buffers back, and the
 rest of the layout is that of the second whole run. Sign-off was run on it
 with ``--only size,placement,routing,power,slack,electrical,constrained,exceptions
 --record``: every one of those checks passed, slack in all 66 items (every
-mode and corner), and electrical failed only on its stale pending row,
+mode and corner; setup +12.0 ps, hold +5.2 ps, power 218.5 mW, 890,498 um
+of wire), and electrical failed only on its stale pending row,
 which was then removed. The run renewed those checks' figures in
 ``runs/signoff.csv``. DRC, LVS, IR, clocks and the other checks were not
 run again on it.
