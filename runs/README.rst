@@ -463,6 +463,16 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - 45,937 cells
+   * - Top third whole sign-off (`second pass <top_second_pass.rst>`_)
+     - fec9f87 layout
+     - top
+     - sign-off OPEN, 28 checks pass; drc and levels open on listed rows
+     - +12.0
+     - --
+     - +5.2
+     - --
+     - --
+     - 45,941 cells
 
 Records
 -------

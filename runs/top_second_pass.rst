@@ -175,7 +175,7 @@ Own checks on the final netlists
 ``make own-checks`` on ``build/jpe_top/7_eco.v`` and
 ``build/jpe_engine/8_final.v`` with their extracted parasitics, first on
 the layout of commit 8ceeabc and again on that of commit fec9f87, with the
-same figures (``build/checks/``); the IR sum reads the second whole run:
+same figures but for the cell count (``build/checks/``); the IR sum reads the second whole run:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,8 @@ same figures (``build/checks/``); the IR sum reads the second whole run:
    * - design-figures
      - engine 62.0% at the floorplan; L 187,113 um2; SLVT 16.0% engine,
        0.6% top, 13.9% in all; scan balance 0.05%; stitching 1.84% top,
-       4.48% engine; 330,201 cells with 72 SRAMs
+       4.48% engine; 330,201 cells with 72 SRAMs (330,205 on the layout of
+       commit fec9f87, with its four port buffers)
      - pass
    * - port-skew
      - every interface within the bar at FF; at SS one ``m_axis`` port
@@ -229,6 +230,22 @@ of wire), and electrical failed only on its stale pending row,
 which was then removed. The run renewed those checks' figures in
 ``runs/signoff.csv``. DRC, LVS, IR, clocks and the other checks were not
 run again on it.
+
+Whole run on the hand-off layout
+--------------------------------
+
+``signoff run signoff/jpe_top.toml`` on the layout of commit fec9f87
+(about 88 minutes, 45 of them in DRC)::
+
+    SIGNOFF OPEN jpe_top (not signed off): 28 passed; open: drc, levels;
+      not applicable: frozen, antenna, rebuilt, faults
+    OPEN  drc  fail rule/V6.S.1-2-3: 44642 of 'Min. spacing between V6 : 45nm'
+      at (250.47, 14.85) in jpe_top ... (434 of 2166 windows)
+
+Every other check passed, the record check included (18 of 18 figures
+within their bounds): setup +12.0 ps, hold +5.2 ps, IR 1.47% VDD and 1.73%
+VSS, LVS, electrical and clocks. DRC and levels are the two rows that
+``signoff/pending`` lists.
 
 What was not checked
 --------------------
