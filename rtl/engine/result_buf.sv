@@ -40,7 +40,7 @@ module result_buf
   logic        row_end;
 
   logic [63:0] column_value [2][NUM_COLUMNS];
-  logic        column_null [2][NUM_COLUMNS];
+  logic [NUM_COLUMNS-1:0] column_null [2];
   logic [5:0]  column_step [2][NUM_COLUMNS];
 
   assign slot_free = slot_state[open_pointer] == SLOT_FREE;
