@@ -109,15 +109,15 @@ engine-views: engine-final
 	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/abstract.tcl
 	@$(STAGE) engine-view-ss $(ENGINE_BUILD) \
 	  "flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb $(ENGINE_FINAL).spef" \
-	  "$(ENGINE_VIEWS)/jpe_engine_ss.lib" -- \
+	  "$(ENGINE_VIEWS)/jpe_engine_ss.lib $(ENGINE_VIEWS)/jpe_engine_ss_clock.txt" -- \
 	  env $(ENGINE_LAYOUT_ENV) VIEW_CORNER=ss LIBS="$(LIBS_SS)" $(PNR_RUN) flow/engine/views.tcl
 	@$(STAGE) engine-view-tt $(ENGINE_BUILD) \
 	  "flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb $(ENGINE_FINAL).spef" \
-	  "$(ENGINE_VIEWS)/jpe_engine_tt.lib" -- \
+	  "$(ENGINE_VIEWS)/jpe_engine_tt.lib $(ENGINE_VIEWS)/jpe_engine_tt_clock.txt" -- \
 	  env $(ENGINE_LAYOUT_ENV) VIEW_CORNER=tt LIBS="$(ENGINE_LIBS_TT)" $(PNR_RUN) flow/engine/views.tcl
 	@$(STAGE) engine-view-ff $(ENGINE_BUILD) \
 	  "flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_FINAL).odb $(ENGINE_FINAL).spef" \
-	  "$(ENGINE_VIEWS)/jpe_engine_ff.lib" -- \
+	  "$(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_ff_clock.txt" -- \
 	  env $(ENGINE_LAYOUT_ENV) VIEW_CORNER=ff LIBS="$(LIBS_FF)" $(PNR_RUN) flow/engine/views.tcl
 	@cp $(ENGINE_FINAL).v $(ENGINE_VIEWS)/jpe_engine.v
 	@cp $(ENGINE_FINAL).spef $(ENGINE_VIEWS)/jpe_engine.spef

@@ -57,12 +57,23 @@ set column_height [expr {4 * $lane_height + 3 * $macro_gap + $track}]
 set core_height [expr {ceil($column_height / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
+
+# Hold the outline that RTL freeze fixed (die 111.888 um wide).
+# A later synthesis of the frozen RTL may differ by a few cells and move
+# the width by one grid step. The outline, on which the top and its limits
+# are built, stays, and the utilization moves instead.
+set frozen_core_width [expr {111.888 - 2 * $margin}]
+if {abs($core_width - $frozen_core_width) > $width_grid + 0.001} {
+  error [format "floorplan: the cells want a core %.3f um wide, more than a grid step from the frozen %.3f um" \
+    $core_width $frozen_core_width]
+}
+set core_width $frozen_core_width
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
   $cell_area $macro_area [expr {$utilization * 100}] $core_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Build the die, rows and tracks
 initialize_floorplan -site asap7sc7p5t \
