@@ -12,13 +12,14 @@ include flow/engine/engine.mk
 include ci.mk
 include checks/checks.mk
 include tools/equiv.mk
+include flow/handoff/handoff.mk
 
 .PHONY: help pictures signoff
 
 help:
 	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-cts"
 	@echo "  engine-groute engine-route engine-final engine-gds engine-views pictures clean-engine"
-	@echo "  top top-final ci own-checks equiv signoff"
+	@echo "  top top-final ci own-checks equiv signoff handoff handoff-bad"
 
 # Layout pictures
 pictures: engine-picture
