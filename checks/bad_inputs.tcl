@@ -20,14 +20,27 @@ proc write_text {path text} {
   close $channel
 }
 
-# Replace the net on one pin of one instance in a netlist
-# The instance is found by its escaped name and the pin within its block.
-proc pin_net {text instance pin {replacement ""}} {
-  set start [string first "\\$instance " $text]
-  if {$start < 0} {
-    error "bad_inputs: no instance $instance in the netlist"
+# Find one instance in a netlist, from its escaped name to its ";"
+# A match must be followed by the instance's opening bracket, so that a
+# net of the same name is passed over.
+proc instance_range {text instance} {
+  set start 0
+  while {1} {
+    set start [string first "\\$instance " $text $start]
+    if {$start < 0} {
+      error "bad_inputs: no instance $instance in the netlist"
+    }
+    set after [expr {$start + [string length $instance] + 2}]
+    if {[regexp -start $after {\A\s*\(} $text]} {
+      return [list $start [string first ";" $text $start]]
+    }
+    set start $after
   }
-  set end [string first ";" $text $start]
+}
+
+# Replace the net on one pin of one instance in a netlist
+proc pin_net {text instance pin {replacement ""}} {
+  lassign [instance_range $text $instance] start end
   set open [string first ".$pin\(" $text $start]
   if {$open < 0 || $open > $end} {
     error "bad_inputs: no pin $pin on $instance"
@@ -41,6 +54,43 @@ proc pin_net {text instance pin {replacement ""}} {
   return [list $text $net]
 }
 
+# Replace the cell of one instance in a netlist
+proc instance_cell {text instance cell replacement} {
+  lassign [instance_range $text $instance] start end
+  set line_start [expr {[string last "\n" $text $start] + 1}]
+  set found [string trim [string range $text $line_start [expr {$start - 1}]]]
+  if {$found ne $cell} {
+    error "bad_inputs: $instance is a $found, not a $cell"
+  }
+  string replace $text $line_start [expr {$start - 1}] " $replacement "
+}
+
+# List the flops of one chain in shift order from a chain definition
+# The engine's definition lists flops by chain and position. The top's
+# lists top flops and engine segments, whose flops are left empty here
+# because they belong to the other netlist.
+proc chain_flops {path chain} {
+  set flops {}
+  set current ""
+  foreach line [split [read_text $path] "\n"] {
+    if {[regexp {^(\d+) \d+ (\S+) [01]$} $line -> flop_chain name]} {
+      if {$flop_chain == $chain} {
+        lappend flops [string map {\\ {}} $name]
+      }
+    } elseif {[regexp {^chain scan_in\[(\d+)\]} $line -> current]} {
+      continue
+    } elseif {$current eq $chain && [regexp {^  flop (\S+) } $line -> name]} {
+      lappend flops [string map {\\ {}} $name]
+    } elseif {$current eq $chain && [regexp {^  engine \S+ \S+ flops (\d+)$} $line -> count]} {
+      lappend flops {*}[lrepeat $count ""]
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "bad_inputs: $path lists no flops of chain $chain"
+  }
+  return $flops
+}
+
 switch $kind {
   reset {
     # Cut the asynchronous reset of both core reset synchronizer stages
@@ -51,40 +101,80 @@ switch $kind {
     }
     write_text $output $text
   }
-  scan {
-    # Swap the scan inputs of two flops in different chains
-    # The positions differ, so both chains change length.
-    set definition [lindex $argv 3]
-    set picks {}
-    foreach line [split [read_text $definition] "\n"] {
-      if {[regexp {^(\d+) (\d+) (\S+) \d+$} $line -> chain position name]} {
-        if {($chain == 0 && $position == 10) || ($chain == 1 && $position == 500)} {
-          lappend picks [string map {\\ {}} $name]
-        }
-      }
+  scan_swap {
+    # Swap two neighbouring flops of one chain
+    # Flop P takes its bit from flop P+1, which takes it from flop P-1, and
+    # flop P+2 from flop P. The chain keeps its length and its output
+    # stream, so only the order differs from the definition.
+    lassign [lrange $argv 3 5] definition chain position
+    set flops [chain_flops $definition $chain]
+    set names [lrange $flops [expr {$position - 1}] [expr {$position + 1}]]
+    if {[llength $names] != 3 || "" in $names} {
+      error "bad_inputs: chain $chain has no flops $position to [expr {$position + 2}] in this netlist"
     }
-    if {[llength $picks] != 2} {
-      error "bad_inputs: the chain definition has no flop 10 in chain 0 or 500 in chain 1"
-    }
-    lassign $picks first second
     set text [read_text $source]
-    lassign [pin_net $text $first SI] unused first_net
-    lassign [pin_net $text $second SI] unused second_net
-    lassign [pin_net $text $first SI $second_net] text
-    lassign [pin_net $text $second SI $first_net] text
-    puts "bad_inputs: swapped SI of $first ($first_net) and $second ($second_net)"
+    set nets [lmap name $names {lindex [pin_net $text $name SI] 1}]
+    foreach name $names net [list [lindex $nets 2] [lindex $nets 0] [lindex $nets 1]] {
+      lassign [pin_net $text $name SI $net] text
+    }
+    puts "bad_inputs: chain $chain flops $position and [expr {$position + 1}] swapped ([lindex $names 0], [lindex $names 1])"
+    write_text $output $text
+  }
+  scan_cut {
+    # Tie the scan input of one flop of one chain low
+    lassign [lrange $argv 3 5] definition chain position
+    set name [lindex [chain_flops $definition $chain] [expr {$position - 1}]]
+    if {$name eq ""} {
+      error "bad_inputs: flop $position of chain $chain is not in this netlist"
+    }
+    set text [read_text $source]
+    lassign [pin_net $text $name SI "1'b0"] text net
+    puts "bad_inputs: chain $chain flop $position ($name) cut from $net, its scan input tied low"
     write_text $output $text
   }
   memory {
-    # Hold bit 5 of word 17 at zero on every read
+    # Hold one bit of one word of a macro model on every read
+    # The copy is renamed, so that it can stand beside the good model.
+    lassign [lrange $argv 3 5] word bit value
     set text [read_text $source]
-    set changed [regsub {rd_out <= memory\[addr_in\];} $text \
-      {rd_out <= (addr_in == 17) ? (memory[addr_in] \& ~(1 << 5)) : memory[addr_in];} text]
-    if {$changed != 1} {
-      error "bad_inputs: no read statement in $source"
+    if {![regexp {module (\w+)} $text -> name]} {
+      error "bad_inputs: no module in $source"
+    }
+    set text [string map [list "module $name " "module ${name}_stuck "] $text]
+    set stuck [join [list "begin" \
+      "          rd_out <= memory\[addr_in\];" \
+      "          if (addr_in == $word) begin" \
+      "            rd_out\[$bit\] <= 1'b$value;" \
+      "          end" \
+      "        end"] "\n"]
+    if {[regsub -all {rd_out <= memory\[addr_in\];} $text [string map {& \\& \\ \\\\} $stuck] text] != 1} {
+      error "bad_inputs: no single read statement in $source"
+    }
+    write_text $output "// Generated by checks/bad_inputs.tcl from $source\n$text"
+    puts "bad_inputs: ${name}_stuck reads bit $bit of word $word as $value"
+  }
+  macro {
+    # Give one macro instance of the engine netlist the stuck model
+    # With a module name given, the engine module is renamed too, so that
+    # one engine of the top can be faulty beside good ones.
+    lassign [lrange $argv 3 5] instance cell module
+    set text [read_text $source]
+    set text [instance_cell $text $instance $cell ${cell}_stuck]
+    if {$module ne ""} {
+      if {[regsub {^module jpe_engine \(} $text "module $module (" text] != 1} {
+        error "bad_inputs: $source does not begin with module jpe_engine"
+      }
     }
     write_text $output $text
-    puts "bad_inputs: bit 5 of word 17 stuck at 0 in $output"
+    puts "bad_inputs: $instance is a ${cell}_stuck[expr {$module ne "" ? " in module $module" : ""}]"
+  }
+  engine {
+    # Make one engine instance of the top netlist the faulty module
+    lassign [lrange $argv 3 4] instance module
+    set text [read_text $source]
+    set text [instance_cell $text $instance jpe_engine $module]
+    write_text $output $text
+    puts "bad_inputs: $instance is a $module"
   }
   sdc {
     # Tighten the core clock from 714 ps to 500 ps
@@ -107,7 +197,7 @@ switch $kind {
     puts "bad_inputs: $output with drops [dict get $drops $name]"
   }
   default {
-    error "bad_inputs: unknown kind $kind (reset, scan, memory, sdc or ir)"
+    error "bad_inputs: unknown kind $kind (reset, scan_swap, scan_cut, memory, macro, engine, sdc or ir)"
   }
 }
 puts "bad_inputs: wrote $output"

@@ -60,6 +60,9 @@ module bist_engine_tb;
   end
 
   initial begin
+    string failing;
+
+    $display("bist_engine: zero-delay simulation, so timing rests on the sign-off timing checks");
     $display("bist_engine: reset for %0d cycles", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -86,13 +89,21 @@ module bist_engine_tb;
     repeat (20) @(negedge clk);
 
     $display("FIGURE bist_engine_cycles %0d", cycles);
-    $display("bist_engine: bist_done %b, bist_fail %b, %0d credits after BIST", bist_done, bist_fail, credits);
+    $display("bist_engine: run time %0d clk cycles", cycles);
+    $display("bist_engine: bist_done %b, bist_fail %b (macro 8 to 0), %0d credits after BIST", bist_done, bist_fail, credits);
+    failing = "";
+    for (int macro = 0; macro < MACROS_PER_ENGINE; macro++) begin
+      if (bist_fail[macro] !== 1'b0) begin
+        failing = $sformatf("%s %0d", failing, macro);
+      end
+    end
+    $display("bist_engine: failing macros%s", failing == "" ? " none" : failing);
     if (bist_done !== 1'b1) begin
       $display("bist_engine: FAIL, no bist_done after %0d cycles", cycles);
       $fatal(1, "bist_engine failed");
     end
-    if (bist_fail !== '0) begin
-      $display("bist_engine: FAIL, fail flags %b (bits 0 to 7 window lanes, 8 program)", bist_fail);
+    if (failing != "") begin
+      $display("bist_engine: FAIL, fail flags set (bits 0 to 7 window lanes, 8 program)");
       $fatal(1, "bist_engine failed");
     end
     $display("bist_engine: PASS");

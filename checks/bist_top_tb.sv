@@ -9,7 +9,11 @@ module bist_top_tb;
   localparam int STATUS_BITS = MACROS_PER_ENGINE * NUM_ENGINES + 2;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 16;
-  localparam int POLLS_MAX = 40;
+  localparam int CLK_PERIOD_PS = 714;
+  localparam int HCLK_PERIOD_PS = 1250;
+  localparam int TCK_PERIOD_PS = 20000;
+  localparam int POLLS_MAX = 1000;
+  localparam int POLL_TCK_CYCLES = 6;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -32,6 +36,9 @@ module bist_top_tb;
   logic [4*NUM_ENGINES-1:0] scan_out;
 
   logic [STATUS_BITS-1:0] status;
+
+  int tck_cycles = 0;
+  int clk_cycles = 0;
 
   jpe_top dut (
     .clk(clk),
@@ -73,9 +80,13 @@ module bist_top_tb;
     .scan_out(scan_out)
   );
 
-  always #357 clk = ~clk;
-  always #625 hclk = ~hclk;
-  always #10000 tck = ~tck;
+  always #(CLK_PERIOD_PS / 2) clk = ~clk;
+  always #(HCLK_PERIOD_PS / 2) hclk = ~hclk;
+  always #(TCK_PERIOD_PS / 2) tck = ~tck;
+
+  // Count both clocks for the run time
+  always @(posedge tck) tck_cycles++;
+  always @(posedge clk) clk_cycles++;
 
   // Step the TAP once, driving on the falling edge and sampling tdo on the rising one
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
@@ -113,11 +124,54 @@ module bist_top_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // Poll DONE and BUSY from Run-Test/Idle until BIST is done
+  // Each poll captures the status and shifts out its first two bits
+  // only, then goes from Update-DR straight to the next capture.
+  task automatic poll_status(output int polls, output int tck_at_done, output int clk_at_done);
+    logic unused;
+    logic done;
+    logic busy;
+    tap_step(1'b1, 1'b0, unused);
+    for (polls = 1; polls <= POLLS_MAX; polls++) begin
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tck_at_done = tck_cycles;
+      clk_at_done = clk_cycles;
+      tap_step(1'b0, 1'b0, done);
+      tap_step(1'b1, 1'b0, busy);
+      tap_step(1'b1, 1'b0, unused);
+      if (done === 1'b1 && busy === 1'b0) begin
+        break;
+      end
+      if (polls % 10 == 0) begin
+        $display("bist_top: poll %0d at %0t ps, DONE %b BUSY %b", polls, $time, done, busy);
+      end
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  function automatic string macro_name(input int macro);
+    if (macro < LANES) begin
+      return $sformatf("window buffer 0 lane %0d", macro);
+    end
+    if (macro < 2 * LANES) begin
+      return $sformatf("window buffer 1 lane %0d", macro - LANES);
+    end
+    return "program";
+  endfunction
+
   initial begin
     logic unused;
     int polls;
+    int tck_at_start;
+    int clk_at_start;
+    int tck_at_done;
+    int clk_at_done;
+    string failing;
 
-    $display("bist_top: resets asserted, clocks running");
+    $display("bist_top: zero-delay simulation, so timing rests on the sign-off timing checks");
+    $display("bist_top: tck %0d ps, clk %0d ps, hclk %0d ps", TCK_PERIOD_PS, CLK_PERIOD_PS, HCLK_PERIOD_PS);
     fork
       begin
         repeat (2) @(negedge tck);
@@ -141,31 +195,46 @@ module bist_top_tb;
     repeat (5) tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     load_instruction(IR_MBIST_RUN);
+    tck_at_start = tck_cycles;
+    clk_at_start = clk_cycles;
     $display("bist_top: MBIST_RUN loaded at %0t ps", $time);
-    repeat (20) tap_step(1'b0, 1'b0, unused);
 
-    // Poll the status until BIST is done
+    // Poll until done
     load_instruction(IR_MBIST_STATUS);
-    status = '0;
-    for (polls = 1; polls <= POLLS_MAX; polls++) begin
-      read_status(status);
-      $display("bist_top: poll %0d at %0t ps, DONE %b BUSY %b", polls, $time, status[0], status[1]);
-      if (status[0] === 1'b1 && status[1] === 1'b0) begin
-        break;
-      end
-      repeat (20) tap_step(1'b0, 1'b0, unused);
+    poll_status(polls, tck_at_done, clk_at_done);
+    if (polls > POLLS_MAX) begin
+      $display("bist_top: FAIL, DONE not set after %0d polls", POLLS_MAX);
+      $fatal(1, "bist_top failed");
     end
+    $display("bist_top: DONE after %0d polls at %0t ps", polls, $time);
+    $display("bist_top: run time %0d tck cycles, %0d clk cycles", tck_at_done - tck_at_start, clk_at_done - clk_at_start);
+    $display("bist_top: run time counted from the MBIST_RUN update to the first capture with DONE, polled every %0d tck cycles",
+      POLL_TCK_CYCLES);
+    $display("FIGURE bist_top_tck_cycles %0d", tck_at_done - tck_at_start);
+    $display("FIGURE bist_top_clk_cycles %0d", clk_at_done - clk_at_start);
 
-    $display("FIGURE bist_top_polls %0d", polls);
+    // Read the whole status register and report every macro
+    read_status(status);
     $display("bist_top: status %b", status);
+    failing = "";
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      logic [MACROS_PER_ENGINE-1:0] flags;
+      flags = status[2 + MACROS_PER_ENGINE * engine +: MACROS_PER_ENGINE];
+      $display("bist_top: engine %0d fail flags %b (macro 8 to 0)", engine, flags);
+      for (int macro = 0; macro < MACROS_PER_ENGINE; macro++) begin
+        if (flags[macro] !== 1'b0) begin
+          $display("bist_top: engine %0d macro %0d (%s) flag %b", engine, macro, macro_name(macro), flags[macro]);
+          failing = $sformatf("%s%s engine %0d macro %0d", failing, failing == "" ? "" : ",", engine, macro);
+        end
+      end
+    end
+    $display("bist_top: failing macros%s", failing == "" ? " none" : failing);
+
     if (status[1:0] !== 2'b01) begin
       $display("bist_top: FAIL, DONE %b BUSY %b after %0d polls", status[0], status[1], polls);
       $fatal(1, "bist_top failed");
     end
-    if (status[STATUS_BITS-1:2] !== '0) begin
-      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-        $display("bist_top: engine %0d fail flags %b", engine, status[2 + MACROS_PER_ENGINE * engine +: MACROS_PER_ENGINE]);
-      end
+    if (failing != "") begin
       $display("bist_top: FAIL, fail flags set");
       $fatal(1, "bist_top failed");
     end

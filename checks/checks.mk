@@ -8,7 +8,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(
 include tools/sim.mk
 
 CHECKS := build/checks
-CHECK_TARGETS := reset-xprop scan-shift bist-gate flat-timing design-figures ir-sum port-skew
+CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad flat-timing design-figures ir-sum port-skew
 CHECK_CI_TARGETS := design-figures reset-xprop-rtl
 
 .PHONY: own-checks own-checks-ci own-checks-verilator check-bad-inputs $(CHECK_TARGETS) \
@@ -114,37 +114,195 @@ reset-xprop-netlist: $(CHECK_CELLS) $(CHECK_RESET_ENGINE_NETLIST) $(CHECK_RESET_
 	$(call check_bench,reset_xprop_netlist,reset_xprop_tb,rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
 	  $(CHECK_RESET_ENGINE_NETLIST) $(CHECK_RESET_TOP_NETLIST) checks/reset_xprop_tb.sv)
 
+# Scan shift and March C- BIST on the final routed netlists
+# These runs are zero-delay with the kit's cell models, so they show the
+# connections and the logic only, and timing rests on the sign-off timing
+# checks. They read the hand-off netlists alone and fail where one is
+# missing, and a run fails if its netlist changed while it ran.
+CHECK_FINAL_ENGINE_NETLIST ?= $(call check_handoff,jpe_engine).v
+CHECK_FINAL_TOP_NETLIST ?= $(call check_handoff,jpe_top).v
+CHECK_ZERO_DELAY := zero-delay run with the kit's cell models, timing rests on the sign-off timing checks
+
+.PHONY: scan-shift-bad scan-shift-bad-engine scan-shift-bad-top bist-bad bist-bad-engine bist-bad-top
+
+# Record the inputs of a run: $(call check_inputs,RUN,FOLDER,FILES)
+define check_inputs
+	@mkdir -p $(2)
+	@for file in $(3); do \
+	  [ -f $$file ] || { echo "$(1): FAIL, no $$file"; exit 1; }; \
+	done
+	@stat -c '%n %Y %s' $(3) > $(2)/$(1).inputs
+	@echo "$(1): $(CHECK_ZERO_DELAY)"
+endef
+
+# Run one testbench: $(call check_run,RUN,TOP,FOLDER,FILES,OPTIONS)
+# The run passes only when the simulator ends cleanly, the bench prints
+# its own pass line and no input changed under it.
+define check_run
+	@printf '%s\n' $(4) > $(3)/$(1).f
+	@echo "$(1): $(words $(4)) files in $(3)/$(1).f"
+	@set -o pipefail; start=$$(date +%s); \
+	$(call check_sim,$(3)/$(1).f,$(2),$(5)) 2>&1 | tee $(3)/$(1).log; status=$$?; \
+	echo "$(1): simulation wall time $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] || { echo "$(1): FAIL, the simulation ended with an error, see $(3)/$(1).log"; exit 1; }
+	@stat -c '%n %Y %s' $$(cut -d' ' -f1 $(3)/$(1).inputs) | cmp -s - $(3)/$(1).inputs \
+	  || { echo "$(1): FAIL, an input changed during the run, run it again"; exit 1; }
+	@grep -q '^$(2:_tb=): PASS$$' $(3)/$(1).log || { echo "$(1): FAIL, no pass line in $(3)/$(1).log"; exit 1; }
+endef
+
+# Run one testbench on a bad input: $(call check_bad_run,RUN,TOP,FOLDER,FILES,OPTIONS,LINE)
+# The case passes only when the bench fails with its own fail line and
+# prints exactly the expected summary line, so that a crash or a failure
+# elsewhere does not count.
+define check_bad_run
+	@printf '%s\n' $(4) > $(3)/$(1).f
+	@echo "$(1): $(words $(4)) files in $(3)/$(1).f"
+	@start=$$(date +%s); \
+	$(call check_sim,$(3)/$(1).f,$(2),$(5)) > $(3)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): simulation wall time $$(( $$(date +%s) - start )) s, exit status $$status"; \
+	grep -E '^$(2:_tb=): (failing|FAIL|run time)|wrong in' $(3)/$(1).log | head -n 20; \
+	[ $$status -ne 0 ] || { echo "$(1): FAIL, the check passed on a bad input, see $(3)/$(1).log"; exit 1; }
+	@stat -c '%n %Y %s' $$(cut -d' ' -f1 $(3)/$(1).inputs) | cmp -s - $(3)/$(1).inputs \
+	  || { echo "$(1): FAIL, an input changed during the run, run it again"; exit 1; }
+	@grep -q '^$(2:_tb=): FAIL, ' $(3)/$(1).log || { echo "$(1): FAIL, the bench did not report a failure, see $(3)/$(1).log"; exit 1; }
+	@grep -qxF '$(strip $(6))' $(3)/$(1).log || { echo "$(1): FAIL, no line \"$(strip $(6))\" in $(3)/$(1).log"; exit 1; }
+	@echo "$(1): PASS, the check failed as expected: $(strip $(6))"
+endef
+
 # Scan shift through every chain, engine alone and then the top
-# To see it fail, swap two scan inputs in a copy of the engine netlist:
-#   make check-bad-inputs
-#   make scan-shift-engine CHECK_ENGINE_NETLIST=build/checks/bad/jpe_engine_scan_swap.v
+# The chain definitions that the layout writes are the input. Each chain
+# is measured at scan_out, and every flop and lockup latch is probed in
+# the netlist to check that it stands where its definition puts it.
+CHECK_SCAN := $(CHECKS)/scan
+
 scan-shift: scan-shift-engine scan-shift-top
 
-scan-shift-engine: $(CHECK_CELLS) $(CHECK_ENGINE_NETLIST) $(CHECKS)/scan/jpe_engine.hex
-	@echo "scan-shift-engine: $(CHECK_ENGINE_NETLIST), chains of $(CHECK_ENGINE_CHAINS)"
-	$(call check_bench,scan_shift_engine,scan_shift_engine_tb,rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
-	  $(CHECK_ENGINE_NETLIST) checks/scan_shift_engine_tb.sv,+chains=$(CHECKS)/scan/jpe_engine.hex)
+scan-shift-engine: $(CHECK_CELLS) $(CHECK_SCAN)/jpe_engine.hex
+	$(call check_inputs,scan_shift_engine,$(CHECK_SCAN),$(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_ENGINE_CHAINS))
+	@echo "scan-shift-engine: $(CHECK_FINAL_ENGINE_NETLIST), chains of $(CHECK_ENGINE_CHAINS)"
+	tclsh checks/chain_probes.tcl $(CHECK_SCAN)/engine $(CHECK_ENGINE_CHAINS) $(CHECK_FINAL_ENGINE_NETLIST)
+	$(call check_run,scan_shift_engine,scan_shift_engine_tb,$(CHECK_SCAN), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_FINAL_ENGINE_NETLIST) checks/scan_shift_engine_tb.sv, \
+	  +incdir+checks +incdir+$(CHECK_SCAN)/engine +chains=$(CHECK_SCAN)/jpe_engine.hex +probes=$(CHECK_SCAN)/engine/scan_probes.txt)
 
-scan-shift-top: $(CHECK_CELLS) $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECKS)/scan/jpe_top.hex
-	@echo "scan-shift-top: $(CHECK_TOP_NETLIST) with $(CHECK_ENGINE_NETLIST), chains of $(CHECK_TOP_CHAINS)"
-	$(call check_bench,scan_shift_top,scan_shift_top_tb,rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
-	  $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) checks/scan_shift_top_tb.sv,+chains=$(CHECKS)/scan/jpe_top.hex)
+scan-shift-top: $(CHECK_CELLS) $(CHECK_SCAN)/jpe_top.hex
+	$(call check_inputs,scan_shift_top,$(CHECK_SCAN),$(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_FINAL_TOP_NETLIST) \
+	  $(CHECK_ENGINE_CHAINS) $(CHECK_TOP_CHAINS))
+	@echo "scan-shift-top: $(CHECK_FINAL_TOP_NETLIST) with $(CHECK_FINAL_ENGINE_NETLIST), chains of $(CHECK_TOP_CHAINS) and $(CHECK_ENGINE_CHAINS)"
+	tclsh checks/chain_probes.tcl $(CHECK_SCAN)/top $(CHECK_TOP_CHAINS) $(CHECK_FINAL_TOP_NETLIST) \
+	  $(CHECK_ENGINE_CHAINS) $(CHECK_FINAL_ENGINE_NETLIST)
+	$(call check_run,scan_shift_top,scan_shift_top_tb,$(CHECK_SCAN), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_FINAL_TOP_NETLIST) \
+	  checks/scan_shift_top_tb.sv, \
+	  +incdir+checks +incdir+$(CHECK_SCAN)/top +chains=$(CHECK_SCAN)/jpe_top.hex +probes=$(CHECK_SCAN)/top/scan_probes.txt)
 
-# March C- BIST on the netlists, engine alone and then the top through the TAP
-# To see it fail, give the window macros a stuck bit:
-#   make check-bad-inputs
-#   make bist-engine CHECK_MACRO_MODELS="build/checks/bad/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv"
+# March C- BIST, engine alone and then all 72 macros through the TAP
+# The top bench runs tck at 50 MHz and clk at 714 ps, as in the BIST mode,
+# reads MBIST_STATUS back for every macro and prints the run time.
+CHECK_BIST := $(CHECKS)/bist
+
 bist-gate: bist-engine bist-top
 
-bist-engine: $(CHECK_CELLS) $(CHECK_ENGINE_NETLIST)
-	@echo "bist-engine: $(CHECK_ENGINE_NETLIST)"
-	$(call check_bench,bist_engine,bist_engine_tb,rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
-	  $(CHECK_ENGINE_NETLIST) checks/bist_engine_tb.sv)
+bist-engine: $(CHECK_CELLS)
+	$(call check_inputs,bist_engine,$(CHECK_BIST),$(CHECK_FINAL_ENGINE_NETLIST))
+	@echo "bist-engine: $(CHECK_FINAL_ENGINE_NETLIST)"
+	$(call check_run,bist_engine,bist_engine_tb,$(CHECK_BIST), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_FINAL_ENGINE_NETLIST) checks/bist_engine_tb.sv)
 
-bist-top: $(CHECK_CELLS) $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
-	@echo "bist-top: $(CHECK_TOP_NETLIST) with $(CHECK_ENGINE_NETLIST)"
-	$(call check_bench,bist_top,bist_top_tb,rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
-	  $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) checks/bist_top_tb.sv)
+bist-top: $(CHECK_CELLS)
+	$(call check_inputs,bist_top,$(CHECK_BIST),$(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_FINAL_TOP_NETLIST))
+	@echo "bist-top: $(CHECK_FINAL_TOP_NETLIST) with $(CHECK_FINAL_ENGINE_NETLIST)"
+	$(call check_run,bist_top,bist_top_tb,$(CHECK_BIST), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_FINAL_TOP_NETLIST) \
+	  checks/bist_top_tb.sv)
+	@grep '^bist_top: run time [0-9]' $(CHECK_BIST)/bist_top.log \
+	  || { echo "bist-top: FAIL, no run time in $(CHECK_BIST)/bist_top.log"; exit 1; }
+
+# Bad cases, each a check that must fail at exactly the named place
+# The bad inputs are copies of the final netlists and macro models that
+# checks/bad_inputs.tcl writes at run time. The cases are:
+#   engine chain 2, flops 700 and 701 swapped, which keeps the chain's
+#   length and output, so only the probes can find it
+#   top chain 13, the scan input of flop 100 tied low
+#   engine alone, program macro (flag 8), bit 200 of word 40 stuck at 0
+#   engine 5 of the top, window buffer 1 lane 2 (flag 6), bit 5 of word 17
+#   stuck at 1
+CHECK_BAD := $(CHECKS)/bad
+CHECK_BAD_ENGINE_CHAIN := 2
+CHECK_BAD_ENGINE_FLOP := 700
+CHECK_BAD_TOP_CHAIN := 13
+CHECK_BAD_TOP_FLOP := 100
+CHECK_BAD_PROGRAM_MACRO := u_prog_mem.u_sram.u_macro
+CHECK_BAD_WINDOW_MACRO := u_window.g_buffer[1].g_lane[2].u_sram.u_macro
+CHECK_BAD_ENGINE := g_engine[5].u_engine
+
+define check_bad_scan_engine
+	tclsh checks/bad_inputs.tcl scan_swap $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_BAD)/jpe_engine_scan_swap.v \
+	  $(CHECK_ENGINE_CHAINS) $(CHECK_BAD_ENGINE_CHAIN) $(CHECK_BAD_ENGINE_FLOP)
+endef
+
+define check_bad_scan_top
+	tclsh checks/bad_inputs.tcl scan_cut $(CHECK_FINAL_TOP_NETLIST) $(CHECK_BAD)/jpe_top_scan_cut.v \
+	  $(CHECK_TOP_CHAINS) $(CHECK_BAD_TOP_CHAIN) $(CHECK_BAD_TOP_FLOP)
+endef
+
+define check_bad_bist_engine
+	tclsh checks/bad_inputs.tcl memory rtl/models/fakeram7_64x256.sv $(CHECK_BAD)/fakeram7_64x256_stuck.sv 40 200 0
+	tclsh checks/bad_inputs.tcl macro $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_BAD)/jpe_engine_program_stuck.v \
+	  '$(CHECK_BAD_PROGRAM_MACRO)' fakeram7_64x256
+endef
+
+define check_bad_bist_top
+	tclsh checks/bad_inputs.tcl memory rtl/models/fakeram_256x64.sv $(CHECK_BAD)/fakeram_256x64_stuck.sv 17 5 1
+	tclsh checks/bad_inputs.tcl macro $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_BAD)/jpe_engine_window_stuck.v \
+	  '$(CHECK_BAD_WINDOW_MACRO)' fakeram_256x64 jpe_engine_stuck
+	tclsh checks/bad_inputs.tcl engine $(CHECK_FINAL_TOP_NETLIST) $(CHECK_BAD)/jpe_top_engine_stuck.v \
+	  '$(CHECK_BAD_ENGINE)' jpe_engine_stuck
+endef
+
+scan-shift-bad: scan-shift-bad-engine scan-shift-bad-top
+
+scan-shift-bad-engine: $(CHECK_CELLS) $(CHECK_SCAN)/jpe_engine.hex
+	$(call check_inputs,scan_shift_bad_engine,$(CHECK_BAD),$(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_ENGINE_CHAINS))
+	$(check_bad_scan_engine)
+	tclsh checks/chain_probes.tcl $(CHECK_BAD)/scan_engine $(CHECK_ENGINE_CHAINS) $(CHECK_BAD)/jpe_engine_scan_swap.v
+	$(call check_bad_run,scan_shift_bad_engine,scan_shift_engine_tb,$(CHECK_BAD), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_BAD)/jpe_engine_scan_swap.v checks/scan_shift_engine_tb.sv, \
+	  +incdir+checks +incdir+$(CHECK_BAD)/scan_engine +chains=$(CHECK_SCAN)/jpe_engine.hex \
+	  +probes=$(CHECK_BAD)/scan_engine/scan_probes.txt, \
+	  scan_shift_engine: failing chains $(CHECK_BAD_ENGINE_CHAIN))
+
+scan-shift-bad-top: $(CHECK_CELLS) $(CHECK_SCAN)/jpe_top.hex
+	$(call check_inputs,scan_shift_bad_top,$(CHECK_BAD),$(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_FINAL_TOP_NETLIST) \
+	  $(CHECK_ENGINE_CHAINS) $(CHECK_TOP_CHAINS))
+	$(check_bad_scan_top)
+	tclsh checks/chain_probes.tcl $(CHECK_BAD)/scan_top $(CHECK_TOP_CHAINS) $(CHECK_BAD)/jpe_top_scan_cut.v \
+	  $(CHECK_ENGINE_CHAINS) $(CHECK_FINAL_ENGINE_NETLIST)
+	$(call check_bad_run,scan_shift_bad_top,scan_shift_top_tb,$(CHECK_BAD), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_BAD)/jpe_top_scan_cut.v \
+	  checks/scan_shift_top_tb.sv, \
+	  +incdir+checks +incdir+$(CHECK_BAD)/scan_top +chains=$(CHECK_SCAN)/jpe_top.hex \
+	  +probes=$(CHECK_BAD)/scan_top/scan_probes.txt, \
+	  scan_shift_top: failing chains $(CHECK_BAD_TOP_CHAIN))
+
+bist-bad: bist-bad-engine bist-bad-top
+
+bist-bad-engine: $(CHECK_CELLS)
+	$(call check_inputs,bist_bad_engine,$(CHECK_BAD),$(CHECK_FINAL_ENGINE_NETLIST))
+	$(check_bad_bist_engine)
+	$(call check_bad_run,bist_bad_engine,bist_engine_tb,$(CHECK_BAD), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_BAD)/fakeram7_64x256_stuck.sv \
+	  $(CHECK_BAD)/jpe_engine_program_stuck.v checks/bist_engine_tb.sv,, \
+	  bist_engine: failing macros 8)
+
+bist-bad-top: $(CHECK_CELLS)
+	$(call check_inputs,bist_bad_top,$(CHECK_BAD),$(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_FINAL_TOP_NETLIST))
+	$(check_bad_bist_top)
+	$(call check_bad_run,bist_bad_top,bist_top_tb,$(CHECK_BAD), \
+	  rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_BAD)/fakeram_256x64_stuck.sv \
+	  $(CHECK_FINAL_ENGINE_NETLIST) $(CHECK_BAD)/jpe_engine_window_stuck.v $(CHECK_BAD)/jpe_top_engine_stuck.v \
+	  checks/bist_top_tb.sv,, \
+	  bist_top: failing macros engine 5 macro 6)
 
 # Flat timing of every mode at both corners
 # To see it fail, tighten the core clock in a copy of the functional SDC:
@@ -226,10 +384,12 @@ ir-sum:
 	tclsh checks/ir_sum.tcl $(CHECK_IR_REPORTS)
 
 # Write every deliberately bad input under build/checks/bad
-check-bad-inputs: $(CHECK_ENGINE_NETLIST)
+check-bad-inputs:
 	tclsh checks/bad_inputs.tcl reset build/jpe_top/synth/jpe_top.v $(CHECKS)/bad/jpe_top_reset_cut.v
-	tclsh checks/bad_inputs.tcl scan $(CHECK_ENGINE_NETLIST) $(CHECKS)/bad/jpe_engine_scan_swap.v $(CHECK_ENGINE_CHAINS)
-	tclsh checks/bad_inputs.tcl memory rtl/models/fakeram_256x64.sv $(CHECKS)/bad/fakeram_256x64.sv
+	$(check_bad_scan_engine)
+	$(check_bad_scan_top)
+	$(check_bad_bist_engine)
+	$(check_bad_bist_top)
 	tclsh checks/bad_inputs.tcl sdc constraints/top/func.sdc $(CHECKS)/bad/sdc/func.sdc
 	tclsh checks/bad_inputs.tcl ir - $(CHECKS)/bad/ir/jpe_top/report.json
 	tclsh checks/bad_inputs.tcl ir - $(CHECKS)/bad/ir/jpe_engine/report.json
