@@ -64,7 +64,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_tap",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=peak"
     ]
   },
   "spec": "doc/plan.rst",

@@ -91,7 +91,8 @@
       "+test=reset_fabric",
       "+test=reset_tap",
       "+test=reset_all",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=peak"
     ],
     "timescale": "1ns/1ps"
   },

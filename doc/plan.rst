@@ -855,6 +855,141 @@ The engine's static drop on its workload activity is 0.276% on VDD and
 macros' power is only what their Liberty and the added 0.25 mW state.
 The top's drop has not been measured yet.
 
+Peak load and power activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's peak load is every engine walking deep programs while its
+window fills. The RTL bounds each macro's access rate in that state. The
+address stage of ``path_seq`` issues at most one operation a cycle, every
+table, group, verify or scalar read enables the four lanes of the buffer being
+walked, and every table read or LEAF step also reads one step word. Dispatch
+sends one beat a cycle to one engine, so while every engine takes its share of
+the input, the buffer being filled is written in one cycle of eight on average
+(in every cycle while its own document arrives). Program words are written
+only while every engine is idle. The two buffers swap roles with each
+document, so over many documents every ``fakeram_256x64`` sees the mean of the
+read and write rates.
+
+The table gives the rates per macro instance and core cycle. The bound is
+derived from the RTL as above. The two runs were counted on the macro enables
+of engine 0 in simulation, over each run's steady window. The workload run's
+window is the 3,840 cycles from the first beat of document 16 to the last
+beat, and the peak run's is the 2,639 cycles between its figures
+``peak_start_ns`` and ``peak_end_ns``. The eight engines agree within 4% in
+the workload run and within 0.2% in the peak run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Rate
+     - Bound
+     - Workload run
+     - Peak run
+   * - ``fakeram_256x64`` of the buffer being walked, reads
+     - 1
+     - 0.378
+     - 0.818
+   * - ``fakeram_256x64`` of the buffer being filled, writes
+     - 0.125
+     - 0.121
+     - 0.125
+   * - ``fakeram_256x64``, mean over both buffers
+     - 0.563
+     - 0.249
+     - 0.472
+   * - ``fakeram7_64x256``, reads
+     - 1
+     - 0.181
+     - 0.727
+   * - Share of cycles in which the engine holds a document
+     - 1
+     - 0.45
+     - 0.94
+   * - Macro power per engine at 3 mW and 4 mW for a macro accessed every
+       cycle
+     - 17.5 mW
+     - 6.7 mW
+     - 14.2 mW
+
+The workload run does not reach the peak. Its paths are three levels deep and
+most of its keys are five to seven bytes long, so many levels take verify
+reads without a step read. An engine walks a 512-byte document in about 59
+cycles and then waits for the next one, which arrives every 128 cycles.
+
+The peak run (``+test=peak``, case ``peak``) loads eight paths of depth eight,
+which fill the 64 program steps. Every key is at most four bytes long and every
+object has at most four keys, so each level is one table read with its step
+read. The run streams 256 documents of 352 bytes (11 beats) with
+``s_axis_tvalid`` and ``m_axis_tready`` held high. An engine walks such a
+document in about 83 cycles and receives the next one every 88 cycles, so
+every engine walks in 94% of the cycles while the input takes one beat a
+cycle. The buffer being walked is read in 82% of the cycles and not in every
+cycle, because a document starts only into an empty pipeline and its last
+walks run with fewer than three in flight. Shorter documents would not raise
+the read rate, since the engines would then set the pace, and they would lower
+the write rate.
+
+Both sign-off configurations take the activity for power and IR drop from the
+peak run, between its figures ``peak_start_ns`` (the first beat of document
+2 x engines) and ``peak_end_ns`` (the last input beat). The workload run still
+gives the throughput figures. At the top, every engine counts with the power
+of the engine's own run, which reads the same window in engine 0.
+
+The table gives power and static IR drop at TT on the top's hand-off layout
+and the engine layout inside it, with every engine at the top counted at its
+own peak-run power. The figures are estimates, because the macros' power is
+only what their Liberty and the added 0.25 mW state. The whole-run workload
+rows average the run with its reset and program load, which is how the
+configurations read the workload before the peak run was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 16 12 12 12
+
+   * - Level
+     - Run
+     - Power
+     - VDD drop
+     - VSS drop
+     - Share
+   * - Engine
+     - workload, whole run
+     - 23.6 mW
+     - 0.276%
+     - 0.241%
+     - 0.4%
+   * - Engine
+     - workload, steady window
+     - 29.0 mW
+     - 0.282%
+     - 0.256%
+     - 0.4%
+   * - Engine
+     - peak, steady window
+     - 38.8 mW
+     - 0.327%
+     - 0.394%
+     - 0.4%
+   * - Top
+     - workload, whole run
+     - 218.5 mW
+     - 1.47%
+     - 1.73%
+     - 2.0%
+   * - Top
+     - peak, steady window
+     - 344.4 mW
+     - 2.045%
+     - 1.887%
+     - 2.0%
+
+At peak load the top's VDD drop misses its 2.0% share by 0.045%, at the pin
+of engine 0 (179.5, 481.5 um), and the engine's VSS drop leaves 0.006% of its
+share. The worst drops of the two levels add to 2.37% on VDD and 2.28% on VSS,
+which is within the 2.4% that the specification's limit allows at peak load,
+but the top's own share is not met.
+
 
 RTL freeze
 ----------

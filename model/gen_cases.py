@@ -765,6 +765,65 @@ def build_limits():
     return case
 
 
+# Peak load
+
+# Eight paths of depth eight fill the 64 program steps. Every key is at most four bytes and every
+# object has at most four keys, so each level is a single table read with its step read.
+PEAK_CHAIN = ("feed", "page", "item", "body", "attr")
+PEAK_BRANCHES = (("lo", "hi"), ("in", "out"), ("min", "max"))
+PEAK_CASTS = (INT64, DECIMAL64, BOOL, STRING, INT64, STRING, DECIMAL64, BOOL)
+PEAK_SCALES = (0, 4, 0, 0, 0, 0, 2, 0)
+PEAK_PATHS = [
+    (*PEAK_CHAIN, PEAK_BRANCHES[0][column >> 2], PEAK_BRANCHES[1][(column >> 1) & 1], PEAK_BRANCHES[2][column & 1],
+     PEAK_CASTS[column], column, PEAK_SCALES[column])
+    for column in range(8)
+]
+PEAK_EXTRA_KEYS = ["id", "ts", "rev", "tag", "src", "ver", "kind", "seq"]
+# Size the documents so that each engine receives one about as often as it finishes one. A walk
+# takes about 83 cycles, and 11 beats give 88 cycles between documents at eight engines.
+PEAK_BYTES = 352
+
+
+def peak_tree(rng, distractors):
+    tree = {}
+    for keys, cast, column, scale in (split_path(path) for path in PEAK_PATHS):
+        node = tree
+        for key in keys[:-1]:
+            node = node.setdefault(key.decode(), {})
+        node[keys[-1].decode()] = valid_leaf(rng, cast, scale)
+
+    # Add short distractor keys to a few objects, keeping four keys at most
+    def fill(node):
+        for value in list(node.values()):
+            if isinstance(value, dict):
+                fill(value)
+        if len(node) < 4 and rng.random() < distractors:
+            key = rng.choice([key for key in PEAK_EXTRA_KEYS if key not in node])
+            node[key] = rng.choice([rng.randrange(1000), rng.random() < 0.5, None])
+    fill(tree)
+    return tree
+
+
+def build_peak():
+    case = Case("peak", 7001, PEAK_PATHS)
+    rng = case.rng
+    for index in range(256):
+        distractors = rng.choice([0.0, 0.1, 0.2])
+        chance = rng.choice([0.0, 0.1, 0.2])
+        while True:
+            tree = place_randomly(rng, peak_tree(rng, distractors), chance)
+            try:
+                case.add(tree, length=PEAK_BYTES)
+                break
+            except ValueError:
+                distractors /= 2
+                chance /= 2
+    rows = model.run(case.program, case.beats)
+    if any(True in row.nulls for row in rows):
+        raise AssertionError("peak: a column is null")
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "random": build_random,
@@ -772,6 +831,7 @@ BUILDERS = {
     "directed_offsets": build_directed_offsets,
     "directed_stream": build_directed_stream,
     "limits": build_limits,
+    "peak": build_peak,
 }
 
 

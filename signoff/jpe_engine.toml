@@ -113,6 +113,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch ahead of its scan_out pin"
 
+# Power and IR activity from the steady window of the peak-load run
+[power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [files]
 synth = "build/jpe_engine/synth/jpe_engine.v"
 def = "build/jpe_engine/8_final.def"

@@ -101,6 +101,12 @@ scheme = "qualified"
 from = ["u_bist_cdc.fail_held"]
 reason = "loaded when BIST ends and held while done is high; the TAP captures them only behind the synchronized done"
 
+# Power and IR activity from the steady window of the peak-load run
+[power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [files]
 synth = "build/jpe_top/synth/jpe_top.v"
 def = "build/jpe_top/7_eco.def"

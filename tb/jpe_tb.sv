@@ -166,6 +166,8 @@ module jpe_tb;
   int measure_doc;
   longint measure_first_cycle;
   longint measure_last_cycle;
+  realtime measure_first_time;
+  realtime measure_last_time;
   longint cycle_count;
 
   // reset monitors
@@ -964,8 +966,12 @@ module jpe_tb;
         taken = (s_axis_tready === 1'b1);
         if (taken) begin
           beats_accepted++;
-          if (doc == measure_doc && beat == doc_first_beat[doc]) measure_first_cycle = cycle_count;
+          if (doc == measure_doc && beat == doc_first_beat[doc]) begin
+            measure_first_cycle = cycle_count;
+            measure_first_time = $realtime;
+          end
           measure_last_cycle = cycle_count;
+          measure_last_time = $realtime;
         end
         core_edge();
       end
@@ -1270,6 +1276,28 @@ module jpe_tb;
     progress($sformatf("%0d beats in %0d cycles from document %0d", beats, cycles, measure_doc));
     $display("FIGURE beats_per_kcycle %0d", beats * 1000 / cycles);
     $display("FIGURE engines %0d", engine_count);
+  endtask
+
+  // Keep every engine walking deep paths while its window takes the next documents at the full
+  // input rate. The power window starts with the first beat of the third round of documents and
+  // ends with the last input beat.
+  task automatic run_peak();
+    longint beats;
+    longint cycles;
+    load_case("peak");
+    read_engine_count();
+    load_program(0);
+    measure_doc = 2 * engine_count;
+    progress($sformatf("streaming %0d documents, steady from document %0d", doc_count, measure_doc));
+    start_stream(0, doc_count - 1);
+    wait_drained(100 * beat_count, "peak");
+    beats = longint'(beat_count - doc_first_beat[measure_doc]);
+    cycles = measure_last_cycle - measure_first_cycle + 1;
+    progress($sformatf("%0d beats in %0d cycles from document %0d", beats, cycles, measure_doc));
+    if (measure_last_time <= measure_first_time) fail("peak window is empty");
+    $display("FIGURE peak_start_ns %0.3f", measure_first_time);
+    $display("FIGURE peak_end_ns %0.3f", measure_last_time);
+    $display("FIGURE peak_beats_per_kcycle %0d", beats * 1000 / cycles);
   endtask
 
   task automatic run_random();
@@ -1732,6 +1760,8 @@ module jpe_tb;
     measure_doc = -1;
     measure_first_cycle = 0;
     measure_last_cycle = 0;
+    measure_first_time = 0;
+    measure_last_time = 0;
     cycle_count = 0;
     core_reset_edges = 0;
     core_reset_reported = 1'b0;
@@ -1776,6 +1806,7 @@ module jpe_tb;
     progress("resets released");
     case (test_name)
       "workload": run_workload();
+      "peak": run_peak();
       "random": run_random();
       "directed": run_directed();
       "ahb": run_ahb();
