@@ -10,7 +10,11 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Lay rails, M7 straps and the M8 and M9 bump grid.
+# Lay rails, M5 and M6 straps, M7 straps and the M8 and M9 bump grid.
+# The rails reach M7 through M5 and M6 straps, the stack of the engine's
+# own grid, because pdngen's via arrays straight from M2 to M7 break the
+# V6 cut spacing. The M5 straps stand under the M7 straps, 0.12 um wide
+# and centred on them, so one pin keep-out serves both.
 # VDD and VSS straps on M8 and M9 alternate every 3.125 um, four pairs to a
 # 25 um bump row or column, so that a bump of either net lands on straps of
 # its own and no point of the die is more than 3.1 um from a strap of each
@@ -18,6 +22,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.212
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.05
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.05
@@ -26,7 +32,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset
 # Via arrays on V6 to V8 get wider cut pitches than the defaults, which
 # break the kit's cut spacing.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -52,59 +60,8 @@ add_pdn_connect -grid engines -layers [list [$supply_layer getName] M7] -cut_pit
 
 pdngen
 
-# Bridge the rails under the inner edge pins.
-# The stream pins on M5 along the notch's bottom edge leave no room for the
-# M2 to M7 via stacks on the top row's rail, which is then fed only from its
-# far end. Join each such rail on M3 to the rail of its net one row pair
-# below, at every M7 strap that stops short of it. The bridge takes exactly
-# the width of the via's M3 pad, since M3 shapes must join into rectangles.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pair_pitch [expr {round(0.54 * $dbu)}]
-set bridges 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  set stacks [dict create]
-  set rails {}
-  set straps {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via ne "NULL" && $via ne "" && [[$via getBottomLayer] getName] eq "M2"} {
-          set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-          dict set stacks "$centre_x,$centre_y" $via
-        }
-        continue
-      }
-      switch [[$box getTechLayer] getName] {
-        M2 { lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]] }
-        M7 { lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]] }
-      }
-    }
-  }
-  foreach rail $rails {
-    lassign $rail rail_x0 rail_x1 rail_y
-    foreach strap $straps {
-      lassign $strap strap_x strap_top
-      if {$strap_x < $rail_x0 || $strap_x > $rail_x1 || $strap_top >= $rail_y || $strap_top < $rail_y - $pair_pitch} continue
-      set below "$strap_x,[expr {$rail_y - $pair_pitch}]"
-      if {[dict exists $stacks "$strap_x,$rail_y"] || ![dict exists $stacks $below]} continue
-      set via [dict get $stacks $below]
-      odb::dbSBox_create $swire $via $strap_x $rail_y STRIPE
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M3"} {
-          odb::dbSBox_create $swire [$box getTechLayer] [expr {$strap_x + [$box xMin]}] [expr {$rail_y - $pair_pitch + [$box yMin]}] \
-            [expr {$strap_x + [$box xMax]}] [expr {$rail_y + [$box yMax]}] STRIPE
-        }
-      }
-      incr bridges
-    }
-  }
-}
-puts "grid: $bridges rail bridges on M3"
 
 # Find the bump sites.
 # Power and ground alternate on one 50 um grid over the L, and a site

@@ -76,24 +76,31 @@ proc place_row {names layers axis start step fixed inward {gap 0.0} {avoid {}}} 
   }
 }
 
-# Stream in, clock and reset on the notch edge, from the inner corner east
-set inner [ordered [dict get $ports inner] {clk rst_n}]
-place_row $inner {M5} x [expr {$notch_x + 3.0}] {0.192} $notch_y -1 0.1
-puts "pins: [llength $inner] ports on the inner edge"
-
-# Stream out on the south edge, in the vertical spine, from its west side.
-# The spine is too narrow for one layer, so the pins alternate M5 and M3.
-# Pins keep clear of the M7 supply straps that cross the spine, whose via
-# stacks reach down to the rails, so M7 itself is no pin layer here. The
+# Find the supply strap spans.
+# Pins on the inner and south edges keep clear of the M7 supply straps and
+# the M5 straps under them, whose via stacks reach down to the rails. The
 # straps stand where grid.tcl lays them: 0.544 um wide, VDD from 2.0 um and
 # VSS from 7.4 um, every 10.8 um.
-set south [ordered [dict get $ports south] {}]
 set straps {}
 foreach first {2.0 7.4} {
   for {set x $first} {$x < $die_width} {set x [expr {$x + 10.8}]} {
     lappend straps $x [expr {$x + 0.544}]
   }
 }
+
+# Stream in, clock and reset on the notch edge, from the inner corner east
+set inner [ordered [dict get $ports inner] {clk rst_n}]
+place_row $inner {M5} x [expr {$notch_x + 3.0}] {0.192} $notch_y -1 0.1 $straps
+set last [$block findBTerm [lindex $inner end]]
+if {[[$last getBBox] xMax] > ($die_width - 1.0) * [$block getDbUnitsPerMicron]} {
+  error "pins: the inner edge pins run past the die"
+}
+puts "pins: [llength $inner] ports on the inner edge"
+
+# Stream out on the south edge, in the vertical spine, from its west side.
+# The spine is too narrow for one layer, so the pins alternate M5 and M3,
+# and M7 is no pin layer here.
+set south [ordered [dict get $ports south] {}]
 place_row $south {M5 M3} x [expr {$notch_x + 1.0}] {0.096 0.072} 0.0 1 0.0 $straps
 set last [$block findBTerm [lindex $south end]]
 if {[[$last getBBox] xMax] > [lindex $column_x 2] * [$block getDbUnitsPerMicron] - 500} {

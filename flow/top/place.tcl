@@ -5,6 +5,12 @@ read_db $out/3_scan.odb
 source flow/common/timing.tcl
 source flow/common/constraints.tcl
 
+# Keep the clock multiplexers as synthesis left them.
+# Repair once cloned the fabric multiplexer, and the clone carried most of
+# the fabric tree past the test-mode delay chain on the original.
+set_dont_touch [get_cells {u_core_clock_mux.u_mux_cell u_core_clock_mux.u_select_cell
+  u_fabric_clock_mux.u_mux_cell u_fabric_clock_mux.u_select_cell}]
+
 # Keep top signals on M1 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
