@@ -30,9 +30,58 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Start each engine's registers nearer the top registers' mean arrival.
+# The tree builder counts an engine's clock pin with an insertion delay
+# from its view, and flat timing of the routed layouts put the engines'
+# registers from 0 to 29 ps before the top's own. The view's latest
+# insertion (max_clock_tree_path) lies some 37 ps above the mean arrival
+# at the engine's registers. Port budgets follow the mean over both
+# levels, so buffers go ahead of each engine's clock pin until the pin's
+# arrival has risen by half that gap at the pin's slew, to within half a
+# buffer, which centres the range that flat timing found. Only the rise
+# counts, because placement estimates of the whole tree read 35 to 80 ps
+# away from the routed wires. A whole gap of delay put the engines 40 ps
+# after the top's registers.
+set channel [open $::env(ENGINE_CLOCK)]
+set engine_gaps {}
+foreach {key slew mean view} [read $channel] {
+  lappend engine_gaps $slew [expr {$view - $mean}]
+}
+close $channel
+proc engine_gap {slew} {
+  lassign [lrange $::engine_gaps 0 3] slew0 gap0 slew1 gap1
+  foreach {next_slew next_gap} [lrange $::engine_gaps 4 end] {
+    if {$slew <= $slew1} break
+    lassign [list $slew1 $gap1 $next_slew $next_gap] slew0 gap0 slew1 gap1
+  }
+  expr {$gap0 + ($gap1 - $gap0) * ($slew - $slew0) / ($slew1 - $slew0)}
+}
+proc pin_arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+set engine_pins [lmap cell [get_cells *] {
+  expr {[get_property $cell ref_name] eq "jpe_engine" ? [get_pins -of_objects $cell -filter "name == clk"] : [continue]}
+}]
+set engine_delay_cells 0
+foreach pin $engine_pins {
+  set start [pin_arrival $pin]
+  set target [expr {[engine_gap [get_property $pin slew_max_rise]] / 2.0}]
+  set count 0
+  while {[pin_arrival $pin] - $start < $target - 9.0 && $count < 4} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -buffer_name engine_clock_delay -net_name engine_clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+    incr count
+  }
+  incr engine_delay_cells $count
+  puts [format "cts: %s, %d delay buffers, %.1f ps later against a gap of %.1f ps" \
+    [get_full_name $pin] $count [expr {[pin_arrival $pin] - $start}] $target]
+}
 report_clock_skew > $out/5_cts_skew.txt
 report_clock_latency -include_internal_latency > $out/5_cts_latency.txt
-stage_summary $out 5_cts_tree [list clock_cells $clock_cells]
+stage_summary $out 5_cts_tree [list clock_cells $clock_cells engine_delay_cells $engine_delay_cells]
 
 # Buffer the test clock port.
 # The port buffering at placement leaves out scan_clk, which the main
@@ -133,6 +182,7 @@ puts [format "cts: test-mode mean arrival at ss, core %.1f ps (%d registers), fa
 # the main mode, start near equal clocks in test mode. The chain stops
 # within half a buffer of the mean.
 set chain_pin [get_pins u_fabric_clock_mux.u_mux_cell/B1]
+unset_dont_touch [get_cells u_fabric_clock_mux.u_mux_cell]
 set chain_cells 0
 set gap [expr {$core_mean - $fabric_mean}]
 while {$gap > 8.0 && $chain_cells < 60} {
@@ -147,6 +197,7 @@ while {$gap > 8.0 && $chain_cells < 60} {
     puts [format "cts: %d delay buffers, fabric %.1f ps against core %.1f ps" $chain_cells $fabric_mean $core_mean]
   }
 }
+set_dont_touch [get_cells u_fabric_clock_mux.u_mux_cell]
 detailed_placement
 estimate_parasitics -placement
 lassign [test_means $core_pins $fabric_pins] core_mean fabric_mean

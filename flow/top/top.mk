@@ -20,6 +20,7 @@ ENGINE_VIEW_SS := $(TOP_VIEWS)/jpe_engine_ss.lib
 ENGINE_VIEW_TT := $(TOP_VIEWS)/jpe_engine_tt.lib
 ENGINE_VIEW_FF := $(TOP_VIEWS)/jpe_engine_ff.lib
 ENGINE_CHAINS := $(TOP_VIEWS)/jpe_engine_scan.txt
+ENGINE_CLOCK := $(TOP_VIEWS)/jpe_engine_ss_clock.txt
 ENGINE_GDS := $(ENGINE_FINAL).gds
 TOP_GDS_ARGS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) $(ENGINE_VIEW_LEF) \
   --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(ENGINE_GDS)
@@ -33,7 +34,7 @@ TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_SYNTH_DIR) \
 TOP_LAYOUT_ENV := OUT=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) DONT_USE="$(LAYOUT_DONT_USE)" \
   LIBS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
   LIBS_SS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LIBS_FF="$(LIBS_FF) $(ENGINE_VIEW_FF)" ENGINE_CHAINS=$(ENGINE_CHAINS) \
-  TEST_SDC=constraints/top/shift.sdc
+  ENGINE_CLOCK=$(ENGINE_CLOCK) TEST_SDC=constraints/top/shift.sdc
 
 # Inputs that every timed stage reads
 TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/constraints.tcl \
@@ -57,10 +58,11 @@ top-synth:
 top-engine-views: engine-views
 	@$(STAGE) top-engine-views $(TOP_BUILD) \
 	  "$(ENGINE_VIEWS)/jpe_engine.lef $(ENGINE_VIEWS)/jpe_engine_ss.lib $(ENGINE_VIEWS)/jpe_engine_tt.lib \
-	   $(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_scan.txt" \
-	  "$(ENGINE_VIEW_LEF) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_TT) $(ENGINE_VIEW_FF) $(ENGINE_CHAINS)" -- \
+	   $(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_scan.txt $(ENGINE_VIEWS)/jpe_engine_ss_clock.txt" \
+	  "$(ENGINE_VIEW_LEF) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_TT) $(ENGINE_VIEW_FF) $(ENGINE_CHAINS) $(ENGINE_CLOCK)" -- \
 	  sh -c 'mkdir -p $(TOP_VIEWS) && cp $(ENGINE_VIEWS)/jpe_engine.lef $(ENGINE_VIEWS)/jpe_engine_ss.lib \
-	    $(ENGINE_VIEWS)/jpe_engine_tt.lib $(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_scan.txt $(TOP_VIEWS)'
+	    $(ENGINE_VIEWS)/jpe_engine_tt.lib $(ENGINE_VIEWS)/jpe_engine_ff.lib $(ENGINE_VIEWS)/jpe_engine_scan.txt \
+	    $(ENGINE_VIEWS)/jpe_engine_ss_clock.txt $(TOP_VIEWS)'
 
 top-floorplan: top-synth top-engine-views
 	@$(STAGE) top-floorplan $(TOP_BUILD) \
@@ -102,7 +104,7 @@ top-route-estimate: top-place
 
 top-cts: top-place
 	@$(STAGE) top-cts $(TOP_BUILD) \
-	  "flow/top/cts.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/4_place.odb" \
+	  "flow/top/cts.tcl $(TOP_TIMING_INPUTS) $(ENGINE_CLOCK) $(TOP_BUILD)/4_place.odb" \
 	  "$(TOP_BUILD)/5_cts.odb" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/cts.tcl
 
@@ -118,7 +120,7 @@ top-route: top-groute
 	  "$(TOP_BUILD)/6_2_route.odb" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/route.tcl
 
-top-final: top-route
+top-final: top-route engine-gds
 	@$(STAGE) top-final $(TOP_BUILD) \
 	  "flow/top/final.tcl flow/common/scan_trace.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_2_route.odb" \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" -- \
