@@ -4,7 +4,7 @@ RTL_ALL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
   $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIGNOFF := signoff
 CI_BUILD := build/ci
-CI_CASES := workload random directed_keys directed_offsets directed_stream limits
+CI_CASES := workload random directed_keys directed_offsets directed_stream limits peak
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
 CI_LAYOUT_CHECKS := constrained,exceptions,macros,grid,routing,slack
