@@ -19,11 +19,27 @@ read_sdc constraints/engine/view.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/8_final.spef
 
-# Write the mean clock arrival at the registers for a range of clock slews.
-# The top's tree starts each engine so that this mean meets the top's own
-# registers, since the view's insertion delays are the earliest and latest
-# register, not the mean that port budgets follow. Macros and clock gates
-# are no registers here, as in the port budgets.
+# Write the timing view
+write_timing_model -library_name jpe_engine_$corner -cell_name jpe_engine $out/views/jpe_engine_$corner.lib
+puts "views: wrote $out/views/jpe_engine_$corner.lib"
+
+# Write the engine's start against the view's insertion delay.
+# The top's tree builder balances an engine's clock pin with the view's
+# latest insertion delay (max_clock_tree_path), but port budgets follow
+# the mean register arrival, which lies below it. For each slew of the
+# view's table the file gives the mean arrival and the view's delay, and
+# the top's tree adds their difference ahead of each engine's pin.
+set channel [open $out/views/jpe_engine_$corner.lib]
+set liberty [read $channel]
+close $channel
+set clock_pin [string range $liberty [string first {pin("clk")} $liberty] end]
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $clock_pin -> template delays]} {
+  error "views: no max_clock_tree_path on the clock pin"
+}
+set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}]
+if {![regexp $pattern $liberty -> slews]} {
+  error "views: no slew index in $template for the clock pin's insertion delay"
+}
 set registers {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell [$pin instance]
@@ -35,19 +51,14 @@ if {![llength $registers]} {
   error "views: no register clock pin found"
 }
 set channel [open $out/views/jpe_engine_${corner}_clock.txt w]
-foreach slew {0 20 40 60 80 120} {
+foreach slew [split $slews ,] delay [split $delays ,] {
   set_input_transition $slew [get_ports clk]
   set sum 0.0
   foreach pin $registers {
     set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
   }
   set mean [expr {$sum / [llength $registers]}]
-  puts $channel [format "mean_register_clock_arrival_ps_at_slew %d %.1f" $slew $mean]
-  puts [format "views: mean clock arrival %.1f ps at %d registers, clock slew %d ps" $mean [llength $registers] $slew]
+  puts $channel [format "clock_slew_mean_view_ps %s %.1f %s" $slew $mean $delay]
+  puts [format "views: clock slew %s ps, mean register arrival %.1f ps, view insertion %s ps" $slew $mean $delay]
 }
 close $channel
-set_input_transition 0 [get_ports clk]
-
-# Write the timing view
-write_timing_model -library_name jpe_engine_$corner -cell_name jpe_engine $out/views/jpe_engine_$corner.lib
-puts "views: wrote $out/views/jpe_engine_$corner.lib"
