@@ -58,7 +58,7 @@ foreach slew [split $slews ,] delay [split $delays ,] {
     set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
   }
   set mean [expr {$sum / [llength $registers]}]
-  puts $channel [format "clock_slew_mean_view_ps %s %.1f %s" $slew $mean $delay]
+  puts $channel [format "clock_slew_mean_view_ps_registers %s %.1f %s %d" $slew $mean $delay [llength $registers]]
   puts [format "views: clock slew %s ps, mean register arrival %.1f ps, view insertion %s ps" $slew $mean $delay]
 }
 close $channel

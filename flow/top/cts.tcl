@@ -45,7 +45,7 @@ estimate_parasitics -placement
 # after the top's registers.
 set channel [open $::env(ENGINE_CLOCK)]
 set engine_gaps {}
-foreach {key slew mean view} [read $channel] {
+foreach {key slew mean view count} [read $channel] {
   lappend engine_gaps $slew [expr {$view - $mean}]
 }
 close $channel

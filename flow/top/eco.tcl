@@ -32,6 +32,42 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
   dict set clock_means $corner [::clock_arrival::mean $pins]
 }
 
+# Estimate the mean over both levels at the slow corner.
+# Port budgets in flat timing count from the mean over the top's and the
+# engines' registers, and each engine's registers arrive at its pin's
+# arrival plus the engine's own mean at the pin's slew, which its view
+# stage writes. Paths from the input ports are repaired to the margin by
+# which that mean lies after the top's own.
+set channel [open $::env(ENGINE_CLOCK)]
+set engine_table {}
+foreach {key slew mean view count} [read $channel] {
+  lappend engine_table $slew $mean
+  set engine_registers $count
+}
+close $channel
+proc engine_mean_at {slew} {
+  lassign [lrange $::engine_table 0 3] slew0 mean0 slew1 mean1
+  foreach {next_slew next_mean} [lrange $::engine_table 4 end] {
+    if {$slew <= $slew1} break
+    lassign [list $slew1 $mean1 $next_slew $next_mean] slew0 mean0 slew1 mean1
+  }
+  expr {$mean0 + ($mean1 - $mean0) * ($slew - $slew0) / ($slew1 - $slew0)}
+}
+set top_registers [dict size [dict get [::clock_arrival::sinks clk] ss]]
+set sum [expr {[dict get $clock_means ss] * $top_registers}]
+set count $top_registers
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ne "jpe_engine"} continue
+  set pin [get_pins -of_objects $cell -filter "name == clk"]
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set sum [expr {$sum + $engine_registers * ($arrival + [engine_mean_at [get_property $pin slew_max_rise]])}]
+  incr count $engine_registers
+}
+set flat_mean [expr {$sum / $count}]
+set input_margin [expr {max(1.0, $flat_mean - [dict get $clock_means ss] + 1.0)}]
+puts [format "eco: mean clock arrival at ss %.1f ps at the top's registers, %.1f ps over both levels; input margin %.1f ps" \
+  [dict get $clock_means ss] $flat_mean $input_margin]
+
 # Free the rows and open an incremental route
 remove_fillers
 global_route -start_incremental
@@ -317,8 +353,11 @@ proc undo_delay {record} {
 # copy of a driver of 16 loads or more that takes the far half of them.
 proc repair_worst_path {} {
   set path ""
-  foreach candidate [find_timing_paths -path_delay max -corner ss -slack_max $::setup_margin \
+  foreach candidate [find_timing_paths -path_delay max -corner ss -slack_max [expr {max($::setup_margin, $::input_margin)}] \
     -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $candidate startpoint]]
+    set margin [expr {[llength [get_ports -quiet $start]] ? $::input_margin : $::setup_margin}]
+    if {[get_property $candidate slack] >= $margin} continue
     if {![dict exists $::skipped [get_full_name [get_property $candidate endpoint]]]} {
       set path $candidate
       break
@@ -596,6 +635,50 @@ foreach bterm [$block getBTerms] {
 }
 legalize
 puts "eco: $port_cells port buffers put back"
+
+# Size up the drivers of engine inputs with a high slew.
+# The input nets of the south-row engines cross a middle-row engine on M7
+# and take no buffer, since placement holds them. Sign-off's extraction
+# read their slew up to 1.54 times the flow's (334.7 against 218.0 ps at
+# the worst pin, limit 319.8 ps), so each driver whose pin passes 185 ps
+# here takes the next larger drive of its kind until it is below, or
+# until it has none.
+set slew_bar 185.0
+set slew_cells 0
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ne "jpe_engine"} continue
+  set engine [$block findInst [get_full_name $cell]]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[pin_slew $pin] <= $slew_bar} continue
+    set net [[$engine findITerm [get_name $pin]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set current [[$inst getMaster] getName]
+    set larger {}
+    foreach name [other_sizes $inst] {
+      set area [get_property [lindex [get_lib_cells */$name] 0] area]
+      if {$area > [get_property [lindex [get_lib_cells */$current] 0] area]} {
+        lappend larger [list $area $name]
+      }
+    }
+    foreach choice [lsort -real -index 0 $larger] {
+      if {[pin_slew $pin] <= $slew_bar} break
+      replace_cell [$inst getName] [lindex $choice 1]
+    }
+    if {[[$inst getMaster] getName] ne $current} {
+      dict set changed [$inst getName] 1
+      incr slew_cells
+    }
+    puts [format "eco: %s slew %.1f ps, driver %s %s to %s" [get_full_name $pin] [pin_slew $pin] \
+      [$inst getName] $current [[$inst getMaster] getName]]
+  }
+}
+legalize
+puts "eco: $slew_cells drivers of engine inputs sized up for slew"
 
 # Repair hold on the routed wires, in both modes.
 # The detailed route moves hold by some picoseconds from the global

@@ -14,19 +14,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails reach M7 through M5 and M6 straps, the stack of the engine's
 # own grid, because pdngen's via arrays straight from M2 to M7 break the
 # V6 cut spacing. The M5 straps stand under the M7 straps, 0.12 um wide
-# and centred on them, so one pin keep-out serves both.
+# and centred on them, so one pin keep-out serves both. M6 straps of each
+# net stand every 5.4 um, so that no row is more than 2.7 um of M5 from
+# one: at 10.8 um the rows under the notch ran 10 um of M5 to their VSS
+# strap and read 3.6% of drop at peak load.
 # VDD and VSS straps on M8 and M9 alternate every 3.125 um, four pairs to a
 # 25 um bump row or column, so that a bump of either net lands on straps of
 # its own and no point of the die is more than 3.1 um from a strap of each
-# net. M8 and M9 carry no signals, so the dense mesh costs no tracks.
+# net. The straps are 2.0 um wide, the layers' widest, 1.125 um apart,
+# since the bump grid carries all eight engines' peak current and M9 is
+# thin. M8 and M9 carry no signals, so the dense mesh costs no tracks.
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.212
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.05
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.05
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.85
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.85
 
 # Join the layers.
 # Via arrays on V6 to V8 get wider cut pitches than the defaults, which
@@ -78,28 +83,31 @@ for {set column 0} {25.0 + 50.0 * $column + $pad / 2 <= [$die xMax] / double($db
   }
 }
 
-# Feed each bump at three points on the nearest M9 strap of its net under the pad
+# Feed each bump at three points on every M9 strap of its net under the pad
 set feeds [dict create VDD {} VSS {}]
+set bumps [dict create VDD 0 VSS 0]
 foreach {net_name x y} $sites {
-  set strap ""
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {abs($centre - $x) >= $pad / 2 || [$box yMin] / double($dbu) > $y - 6.0 || [$box yMax] / double($dbu) < $y + 6.0} continue
-      if {$strap eq "" || abs($centre - $x) < abs($strap - $x)} {
-        set strap $centre
-      }
+      set left [expr {[$box xMin] / double($dbu)}]
+      set right [expr {[$box xMax] / double($dbu)}]
+      if {$left < $x - $pad / 2 || $right > $x + $pad / 2 || [$box yMin] / double($dbu) > $y - 6.0 || [$box yMax] / double($dbu) < $y + 6.0} continue
+      lappend straps [expr {($left + $right) / 2.0}]
     }
   }
-  if {$strap eq ""} {
+  if {![llength $straps]} {
     error "grid: no M9 strap of $net_name under the bump at ($x, $y)"
   }
-  foreach offset {-6.0 0.0 6.0} {
-    dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+  foreach strap [lsort -real -unique $straps] {
+    foreach offset {-6.0 0.0 6.0} {
+      dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+    }
   }
+  dict incr bumps $net_name
 }
-puts "grid: [expr {[llength [dict get $feeds VDD]] / 3}] VDD and [expr {[llength [dict get $feeds VSS]] / 3}] VSS bumps"
+puts "grid: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps, [llength [dict get $feeds VDD]] and [llength [dict get $feeds VSS]] feed points"
 
 # Write the feed points for the IR drop analysis
 set channel [open $out/bumps.toml w]

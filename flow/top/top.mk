@@ -136,12 +136,12 @@ top-final: top-route engine-gds
 # sees the wires of the cells that the first one changed.
 top-eco: top-final
 	@$(STAGE) top-eco-1 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
+	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(ENGINE_CLOCK) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
 	  "$(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" -- \
 	  env $(TOP_LAYOUT_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 \
 	  ECO_SPEF_SS=$(TOP_BUILD)/6_final.spef ECO_SPEF_FF=$(TOP_BUILD)/6_final.spef $(PNR_RUN) flow/top/eco.tcl
 	@$(STAGE) top-eco-2 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
+	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(ENGINE_CLOCK) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_ss.spef \
 	   $(TOP_BUILD)/7_eco_ff.spef $(TOP_BUILD)/7_eco_summary.txt" -- \
 	  env $(TOP_LAYOUT_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco \
