@@ -59,7 +59,11 @@ set count $top_registers
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] ne "jpe_engine"} continue
   set pin [get_pins -of_objects $cell -filter "name == clk"]
-  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  with_output_to_variable text {report_arrival -scene ss -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  set arrival [expr {($early + $late) / 2.0}]
   set sum [expr {$sum + $engine_registers * ($arrival + [engine_mean_at [get_property $pin slew_max_rise]])}]
   incr count $engine_registers
 }
