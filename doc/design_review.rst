@@ -4,8 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, and each
 fault shown with a failing case was fixed in the plan. The table keeps every
 finding with the test or run that covers it. Bench runs are named by their
-``test=`` argument, and every one of the eleven passes in the sign-off
-command's bench check. The runs record gives the layout runs named here.
+``test=`` argument. The engine's whole sign-off run, SIGNOFF PASS with 28
+checks, passes its bench check on eleven of them, on the RTL and on its
+netlists. The top's bench check on all twelve, ``test=test_mode`` included,
+is part of the top's whole sign-off run (layout H, SIGNOFF FAIL on electrical alone). The runs record gives
+the layout runs named here.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,8 @@ command's bench check. The runs record gives the layout runs named here.
        reads.
      - ``test=workload`` (``FIGURE beats_per_kcycle`` against the goal), and
        the level bound assertion in ``path_seq``
-     - Closed. The workload gives 1,000 beats per 1,000 cycles at eight
-       engines, and no run stops on the level bound.
+     - Closed. ``test=workload`` gives 1,000 beats per 1,000 cycles at
+       eight engines, and no bench run stops on the level bound.
    * - DR-2
      - A four-key table at byte 8 or 40 of a row spans two rows, so a level
        took 9 cycles, or 12 when the key also spans rows, against at most 8.
@@ -38,7 +41,8 @@ command's bench check. The runs record gives the layout runs named here.
        8-byte boundary.
      - ``test=directed`` (tables, keys and scalars at every alignment), and
        the level bound assertion in ``path_seq``, which allows 8 cycles
-     - Closed. ``test=directed`` passes.
+     - Closed. ``test=directed`` passes in the engine's whole sign-off
+       run.
    * - DR-3
      - Step key "user" matched entry "user_id" on the prefix alone. Keys
        "user_age" and "user_zip" share prefix and length, so verifying one
@@ -52,7 +56,8 @@ command's bench check. The runs record gives the layout runs named here.
      - ``test=directed`` (short key against a longer one with the same
        prefix, two to four candidates, 22-byte key, table entry of length
        23)
-     - Closed. ``test=directed`` passes.
+     - Closed. ``test=directed`` passes in the engine's whole sign-off
+       run.
    * - DR-4
      - ``s_axis_tkeep`` stopped at the top. An engine could not tell 8 KB and
        a null last beat from 8,224 bytes, and bytes past a partial last beat
@@ -63,7 +68,8 @@ command's bench check. The runs record gives the layout runs named here.
        scalar end is checked against the length.
      - ``test=directed`` (8,192 and 8,193 bytes, one beat, null last beat,
        empty packet, non-contiguous ``tkeep``, offsets past the end)
-     - Closed. ``test=directed`` passes.
+     - Closed. ``test=directed`` passes in the engine's whole sign-off
+       run.
    * - DR-5
      - BIST started with documents in flight zeroed the windows and the
        program under running walks, stalled ``collect`` for ever, and
@@ -73,10 +79,12 @@ command's bench check. The runs record gives the layout runs named here.
        and re-announced after BIST, a program-valid flag stops dealing until
        a new load, and a program write during BIST gets ERROR.
      - ``test=bist_traffic`` (MBIST_RUN in mid-traffic, reload, resume), with
-       row order and content checked at the ports
-     - Closed. ``test=bist_traffic`` passes. The credit count assertions
-       were removed because they fired from a random start state, so
-       credit counts are checked only through the rows.
+       row order and content checked at the ports, and the BIST simulation
+       on the final netlists
+     - Closed. ``test=bist_traffic`` passes, and BIST passes on all 72
+       macros of the final netlists. The credit count assertions were
+       removed because they fired from a random start state, so credit
+       counts are checked only through the rows.
    * - DR-6
      - With ``hresetn`` resynchronized, a write in the first cycle after
        reset was sampled while the fabric flops were still in reset and got
@@ -86,7 +94,7 @@ command's bench check. The runs record gives the layout runs named here.
        the test-mode bypass in its wrapper.
      - ``test=ahb`` and ``test=reset_fabric`` (write and read in the first
        cycle after ``hresetn`` rises)
-     - Closed. Both runs pass.
+     - Closed. Both bench runs pass.
    * - DR-7
      - ``hresetn`` one ``hclk`` edge after a program word request made the
        core copy a cleared word and address, writing zeros to step 0 of every
@@ -97,7 +105,7 @@ command's bench check. The runs record gives the layout runs named here.
        acknowledge. The outcome is done as issued or dropped.
      - ``test=reset_fabric`` (``hresetn`` at each cycle of a program word
        transfer) and ``test=reset_all``
-     - Closed. Both runs pass.
+     - Closed. Both bench runs pass.
    * - DR-8
      - With ``trst_n`` tied high the TAP has no power-up reset, so BIST could
        start under traffic and ``s_axis_tready`` was unknown.
@@ -106,9 +114,9 @@ command's bench check. The runs record gives the layout runs named here.
        BIST only on a request edge seen after its own reset.
      - ``test=reset_tap``, and the four-state reset simulation (no unknown
        control output, no BIST start)
-     - Closed. ``test=reset_tap`` passes, and the reset simulation passes
-       on the RTL and on the final netlists of both levels (layout of
-       commit fec9f87).
+     - Closed: ``test=reset_tap`` passes, and the four-state reset
+       simulation passes on the RTL and on the final netlists of the
+       closure pass (layout F and its engine).
    * - DR-9
      - A cut of a 24 um horizontal spine west of the inner corner crossed
        about 950 top wires against about 656 usable tracks.
@@ -117,11 +125,11 @@ command's bench check. The runs record gives the layout runs named here.
        inner corner, so only the 32-bit AHB word and its address cross it,
        and ``collect`` sits at the corner.
      - Top global route congestion map, committed in the run record
-     - Closed. The routed top's global route has no overflow beyond the
-       real tracks (39 to 160 tracks over the router's 20% reserve by run;
-       160 on the layout of commit 8ceeabc, all in the horizontal spine),
-       and the detailed route has no violation. The congestion maps are in
-       the run record (``runs/top_congestion.png``).
+     - Closed by the current top's detailed route, which has 0 router
+       violations after its ECO stage. The committed congestion maps are of
+       the layout of commit 8ceeabc (160 tracks over the router's 20%
+       reserve, all in the horizontal spine, none beyond the real tracks)
+       and were not drawn again for the current grid.
    * - DR-10
      - With Liberty charging each macro whenever it is clocked, alternating
        bumps put the top drop near 3.6% against its share, and adding 3 and
@@ -130,13 +138,16 @@ command's bench check. The runs record gives the layout runs named here.
      - Each wrapper gates its macro's clock with the enable, only 0.25 mW is
        added to the 64x256, the limit is shared as 2.0% top and 0.4% engine,
        and the top is fed at bump-sized points. The bump reading is settled
-       by R2-5.
-     - ``signoff`` ir at both levels on the peak-load workload, and the
-       project's script that adds the two levels' drops per rail
-     - Closed. The engine's drop is 0.276% on VDD and 0.241% on VSS
-       against its 0.4%, and the top's second whole run reads 1.47% and
-       1.73% against its 2.0%; the project's sum check gives 1.75% and
-       1.97% against 2.4%. Both are estimates, since the macros' power is
+       by R2-5. The engine's M5 straps are at 2.16 um, half their first
+       pitch, for the peak-load drop.
+     - ``signoff`` ir at both levels on the steady window of ``test=peak``,
+       and the project's ``ir-sum`` check that adds the two levels' drops
+       per rail
+     - Engine closed by its whole sign-off run, at 0.175% on VDD and
+       0.193% on VSS against 0.4%. Top judged by its whole sign-off run
+       (layout H, SIGNOFF FAIL on electrical alone), at 1.69% and 1.44% against 2.0%. The
+       ``ir-sum`` check adds them to 1.87% and 1.63% against 2.4% and
+       passes. Every figure is an estimate, since the macros' power is
        what their views state.
    * - DR-11
      - About five hold buffers on each of an engine's 856 SRAM inputs add
@@ -150,7 +161,8 @@ command's bench check. The runs record gives the layout runs named here.
      - First synthesis record, with the first placement counts and the
        engine count decision
      - Closed. Every basis chooses eight engines, and ``NUM_ENGINES`` stays
-       at 8.
+       at 8. The current layouts hold 327,517 cells in all
+       (8 x 35,650 + 42,317).
 
 A second review of the plan worked five more cases through it. They are
 resolved in the specification as follows.
@@ -172,7 +184,8 @@ resolved in the specification as follows.
        its key-string offset.
      - ``test=directed`` (case ``directed_keys``: "price1", "price10" and
        "price2" among "price", "prices", "price20" and "price100")
-     - Closed. ``test=directed`` passes.
+     - Closed. ``test=directed`` passes in the engine's whole sign-off
+       run.
    * - R2-2
      - A program-valid flag set by a load could not tell a finished load
        from one cut by a reset, and a document waiting at the input could
@@ -183,7 +196,7 @@ resolved in the specification as follows.
        while program-valid is 0. HOLD stops dealing for a reload under
        traffic.
      - ``test=ahb`` and ``test=bist_traffic``
-     - Closed. Both runs pass.
+     - Closed. Both bench runs pass.
    * - R2-3
      - A partial beat inside a document left the following bytes at the
        wrong offsets.
@@ -191,7 +204,8 @@ resolved in the specification as follows.
        by data makes the document broken, with an all-null row.
      - ``test=directed`` (case ``directed_stream``, with and without a null
        beat after the partial one)
-     - Closed. ``test=directed`` passes.
+     - Closed. ``test=directed`` passes in the engine's whole sign-off
+       run.
    * - R2-4
      - The program request flop had no reset, so after ``hresetn`` a stale
        request could start a transfer.
@@ -200,17 +214,19 @@ resolved in the specification as follows.
        synchronized acknowledge is low.
      - ``test=reset_fabric`` and ``test=reset_all``, and the gate-level runs
        from random start states
-     - Closed. Both runs pass, and so do the engine's gate-level runs.
+     - Closed. Both bench runs pass, on the RTL and on the engine's
+       netlists in its whole sign-off run.
    * - R2-5
      - The power grid was designed for each rail on its own 50 um bump grid,
        a reading that the requirements do not support.
      - The grid is designed and signed off with power and ground bumps
        alternating on one 50 um grid. The denser reading is used only if
        the customer confirms it.
-     - ``signoff`` ir at the top with those bump sources
-     - Closed. The grid is designed and signed off with power and ground
-       bumps alternating on one 50 um grid. The first whole top run read
-       16.15% and 3.79% from a cell row cut off from the grid under the
-       notch and a sparse M8 and M9; with the grid fixed, the second whole
-       run, on 108 VDD and 105 VSS source points, reads 1.47% and 1.73%
-       against 2.0%.
+     - ``signoff`` ir and DRC at the top with those bump sources
+     - The grid is designed for 36 VDD and 35 VSS bumps alternating on one
+       50 um grid, each fed at three points on every M9 strap of its net
+       under its pad. The
+       rails now reach M7 through M5 and M6 straps with 78 nm cut pitches,
+       which replaces the rail-to-M7 via stacks whose V6 cuts broke
+       spacing. This is fixed in the grid, judged by the top's whole
+       sign-off run (layout H, SIGNOFF FAIL on electrical alone).

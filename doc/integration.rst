@@ -1,173 +1,380 @@
 Integration notes
 =================
 
-Dottyback-JPE is delivered as one hardened L-shaped block whose engine
-partitions are already placed inside it. You place it with its notch around
+Dottyback-JPE is delivered as one hardened L-shaped block with its eight
+engine partitions already placed inside it. The chip holds four instances,
+one for each query pipeline. You place each instance with its notch around
 the column decompressor, so that the input stream pins on the inner edge face
-the decompressor's outputs, and the output stream pins on the south edge face
-the projection sink. AHB-Lite, the TAP and the scan ports are on the west
-edge. The chip holds four instances, one for each query pipeline. The
-specification gives the design, and the interface specification gives the
-behaviour at every port.
+the decompressor's outputs and the output stream pins on the south edge face
+the projection sink. The specification gives the design, and the interface
+specification gives the behaviour at every port.
 
 
-Clocks
-------
+Outline and pins
+----------------
 
-The block has three functional clock domains and one test clock. The
-frequencies are given in the specification, section Clocking.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 36 50
-
-   * - Clock
-     - Source in the chip
-     - Notes
-   * - ``clk``
-     - The query pipeline's core clock
-     - Both streams are synchronous to it, so the decompressor and the
-       projection sink must run on the same clock, with the port budgets of
-       the interface specification.
-   * - ``hclk``
-     - The AHB-Lite fabric clock
-     - Only the register interface runs on it.
-   * - ``tck``
-     - The chip's test access port
-     - It must also run during BIST, which is started and read through the
-       TAP.
-   * - ``scan_clk``
-     - The tester
-     - Used only with ``test_mode`` high.
-
-``clk``, ``hclk`` and ``tck`` are asynchronous to each other, and the block
-relies on no phase or frequency relation between them. Declare them as
-asynchronous clock groups at chip level. Inside the block every path between
-them goes through one of the crossings that the specification lists, and the
-block's constraints bound those paths by a maximum delay of one core period.
-
-
-Resets
-------
-
-Each reset acts on its own domain only. Their minimum lengths and effects
-are given in the interface specification, section Resets.
+The outline is the 371.088 x 567.0 um rectangle less a 135.648 x 171.72 um
+notch at its northeast corner, which runs from x = 235.44 to 371.088 um and
+from y = 395.28 to 567.0 um. Coordinates are in um from the block's
+southwest corner. The L covers 187,113 um2. Each engine partition is
+111.888 x 171.72 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 22 34 10 34
 
-   * - Reset
-     - What the chip must provide
-   * - ``rst_n``
-     - Can be asserted asynchronously and released at any time, because it
-       is synchronized inside the block. ``clk`` must run while it is low.
-   * - ``hresetn``
-     - Synchronous to ``hclk``, as the AHB fabric's own reset is.
-   * - ``trst_n``
-     - Must be asserted at power-up. Do not tie it high, because the TAP
-       then starts in an unknown state, and so does its BIST request into
-       the core.
+   * - Edge
+     - Position
+     - Layer
+     - Ports
+   * - Inner edge (the notch's south edge, y = 395.28 um)
+     - From the inner corner eastward
+     - M5
+     - ``s_axis_*``, ``clk``, ``rst_n``
+   * - South edge
+     - At the foot of the vertical spine (x = 235.44 to 259.2 um)
+     - M5 and M3, alternating
+     - ``m_axis_*``
+   * - West edge
+     - In the horizontal spine (y = 355.32 to 395.28 um)
+     - M4
+     - ``hclk``, ``hresetn``, ``h*``, ``tck``, ``trst_n``, ``tms``,
+       ``tdi``, ``tdo``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in*``, ``scan_out*``
+   * - Over the whole L
+     - M9 straps
+     - M9
+     - ``VDD``, ``VSS``
 
-At power-up, assert all three resets and release them in any order. Load a
-program after both ``rst_n`` and ``hresetn`` have been released, because no
-document is dealt until a program is committed. Each reset can later be used
-alone.
+The input stream's budget of 285 ps outside the block assumes that the
+decompressor abuts the inner edge, so keep its output flops close to those
+pins.
 
 
 Power and bumps
 ---------------
 
-The block is designed for power and ground bumps that alternate on one 50 um
-grid over the whole L, so that each rail's bumps form a checkerboard of the
-50 um sites. The grid and its IR analysis take the sites at
-(25 + 50i, 25 + 50j) um from the block's southwest corner. This reading and
-the grid origin need your confirmation. If each rail has its own full 50 um
-grid instead, the block's IR drop only improves, and the analysis can be
-rerun with those sources.
+The grid was designed and signed off for power and ground bumps that
+alternate on one 50 um grid over the whole L, with 16 um pads. The sites are
+at (25 + 50i, 25 + 50j) um, VDD where i + j is even and VSS where it is odd,
+and a site is used when its whole pad lies inside the L. This gives 36 VDD
+and 35 VSS bumps. The IR analysis feeds each bump at three points on every
+M9 strap of its net that lies wholly under its pad, so the bump must connect
+to all of them. If your bump map differs from this, the IR
+analysis must be run again with your sites.
 
-The top grid uses M8 and M9 for power only, and every bump lands on an M9
-strap of its own rail. The specification derives how the block's static IR
-limit is shared between the top grid and the engines.
+The block's supply pins are on M9 only. The top grid runs M8 and M9 straps
+2.0 um wide, VDD and VSS alternating every 3.125 um, down through M7 straps
+0.544 um wide every 10.8 um, M6 straps every 5.4 um and M5 straps every
+10.8 um to the M1 and M2 rails.
+Inside each engine the supply pins are its M6 straps.
 
-
-Test access port
-----------------
-
-The TAP is a full IEEE 1149.1 TAP with a 4-bit instruction register, BYPASS
-and IDCODE. Each instance has its own TAP. You can chain the four instances on
-the chip's test port by connecting ``tdo`` of one to ``tdi`` of the next,
-with ``tck``, ``tms`` and ``trst_n`` shared.
-
-Set the ``jpe_top`` parameter ``IDCODE`` for the chip. Its default value
-carries a placeholder manufacturer field, which you must replace with the
-manufacturer code of the chip, together with the part number and version that
-the chip uses. The ID register at AHB-Lite offset 0x000 reads the same value.
-Give each instance its own value if your test software must tell them apart.
-
-
-Scan and test modes
--------------------
-
-The block has 4 x ``NUM_ENGINES`` scan chains, with ``scan_in`` and
-``scan_out`` ports on the west edge, and they shift on ``scan_clk``. Each
-chain holds a segment of top flops, a lockup latch and one engine chain, and
-a lockup latch also stands wherever a chain passes between clock trees. The
-TAP flops are not on the chains.
+The specification's static IR limit is 3% per rail at 1.25 times peak load,
+so at peak load the drops of the two levels must add to at most
+3% / 1.25 = 2.4%. The limit is shared between the levels as follows. Peak
+load is the bench's peak run (every engine walking eight paths of depth eight
+while its window fills), and both levels read its steady window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 34 18 24 24
+
+   * - Level
+     - Share
+     - VDD drop at peak
+     - VSS drop at peak
+   * - Engine partition
+     - 0.4%
+     - 0.175%
+     - 0.193%
+   * - Top grid, bumps to engine pins
+     - 2.0%
+     - 1.69%
+     - 1.44%
+   * - Sum of both levels
+     - 2.4%
+     - engine and top added
+     - engine and top added
+
+An engine draws 38.7 mW at TT at peak load. Both figures are estimates (see
+Estimates below).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 40
+
+   * - Clock
+     - Frequency
+     - Source in the chip
+     - Notes
+   * - ``clk``
+     - 1.4 GHz (714 ps)
+     - The query pipeline's core clock
+     - Both streams are synchronous to it, so the decompressor and the
+       projection sink must run on the same clock. It must also run during
+       BIST.
+   * - ``hclk``
+     - 800 MHz (1,250 ps)
+     - The AHB-Lite fabric clock
+     - Only the register interface runs on it.
+   * - ``tck``
+     - 50 MHz (20 ns)
+     - The chip's test access port
+     - It must run during BIST, which is started and read through the TAP.
+   * - ``scan_clk``
+     - 100 MHz (10 ns)
+     - The tester
+     - Used only with ``test_mode`` high.
+
+``clk``, ``hclk`` and ``tck`` are mutually asynchronous, and the block
+relies on no phase or frequency relation between them. Declare them as
+asynchronous clock groups at chip level. Inside the block every path between
+them goes through one of the crossings that the specification lists, and
+the block's constraints bound those paths by a maximum delay of one core
+period.
+
+When ``test_mode`` is 1, clock multiplexers put ``scan_clk`` on the core and
+fabric trees, and a delay chain on the fabric multiplexer's ``scan_clk``
+input balances the two trees in the shift mode. Each engine's clock pin is
+driven through one buffer after the top's tree, so that the engines'
+registers meet the top's mean clock arrival. The stream port registers are
+within 5% of the core period (35.7 ps) of that mean arrival at SS and FF.
+
+
+Resets
+------
+
+Each reset acts on its own domain only, and the interface specification,
+section Resets, says what each does alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum length
+     - What the chip must provide
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - Can be asserted asynchronously and released at any time, because it
+       is synchronized inside the block.
+   * - ``hresetn``
+     - 16 ``hclk`` cycles
+     - Synchronous to ``hclk``, as the AHB fabric's own reset is.
+   * - ``trst_n``
+     - 1 ``tck`` period (20 ns)
+     - Must be asserted at power-up. Never tie it high, because the TAP
+       then starts in an unknown state, and so does its BIST request into
+       the core.
+
+At power-up you:
+
+#. hold ``rst_n``, ``hresetn`` and ``trst_n`` low while the supplies come
+   up,
+#. start ``clk``, ``hclk`` and ``tck``,
+#. keep each reset low for at least its minimum length with its clock
+   running,
+#. release the three resets in any order,
+#. load and commit a path program over AHB-Lite.
+
+No document is dealt until a program is committed, so documents offered
+before step 5 wait at the input. Each reset can later be used alone.
+
+
+Test mode and scan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
 
    * - Mode
-     - Inputs
+     - Pin use
      - Behaviour
    * - ``func``
-     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0. Tie ``scan_clk`` and
+       ``scan_in`` low, and leave ``scan_out`` unconnected or route it to
+       the chip's test multiplexer.
      - Normal operation on ``clk``, ``hclk`` and ``tck``.
    * - ``bist``
-     - ``test_mode`` = 0, ``scan_en`` = 0
+     - As ``func``
      - BIST runs on ``clk`` and is controlled through the TAP on ``tck``.
    * - ``shift``
-     - ``test_mode`` = 1
-     - ``scan_clk`` drives the core and fabric clock trees, the resets pass
+     - ``test_mode`` = 1, ``scan_clk`` at up to 100 MHz, ``scan_en`` = 1 to
+       shift and 0 to capture. The shift simulation holds ``rst_n`` and
+       ``hresetn`` high and ``trst_n`` low.
+     - ``scan_clk`` drives the core and fabric trees, the resets pass
        straight through from their ports, and the macro enables are held
-       inactive. ``scan_en`` selects shift or capture.
+       inactive.
 
-Hold ``test_mode`` static for a whole test. The scan-chain definition gives
-the order of every chain, and the BIST definition gives the TAP sequence,
-the MBIST_STATUS layout and the macro behind each fail flag.
+Hold ``test_mode`` static for a whole test. The block has 32 scan chains
+(``scan_in[31:0]`` to ``scan_out[31:0]``), each of 1,828 or 1,829 flops. A
+chain is a placement-ordered segment of top flops, a lockup latch and one
+engine chain of 1,525 flops, and a lockup latch also stands wherever a chain
+passes between the core and fabric trees. The budget outside the block is
+4 ns on the scan ports in the shift mode. The TAP flops are not on the
+chains. The scan-chain definition gives every chain's order, its lockup
+latches and its length.
+
+
+Test access port and BIST
+-------------------------
+
+Each instance has its own IEEE 1149.1 TAP with a 4-bit instruction register
+that captures 4'b0001. Test-Logic-Reset selects IDCODE, and data registers
+shift least significant bit first. ``tdo`` changes on the falling edge of
+``tck`` and is driven low outside Shift-IR and Shift-DR, because the block
+has no pads and so no tri-state output. You can chain the four instances by
+connecting ``tdo`` of one to ``tdi`` of the next, with ``tck``, ``tms`` and
+``trst_n`` shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 4'b0001
+     - IDCODE
+     - IDCODE, 32 bits
+   * - 4'b1000
+     - MBIST_RUN
+     - Bypass, 1 bit. The BIST request is high while this is the current
+       instruction.
+   * - 4'b1001
+     - MBIST_STATUS
+     - 74 bits, captured in Capture-DR
+   * - 4'b1111
+     - BYPASS
+     - Bypass, 1 bit. Every other code also selects it.
+
+The IDCODE value is the ``jpe_top`` parameter ``IDCODE``, whose default is
+32'h14A5_0001 (version 4'h1, part number 16'h4A50, manufacturer 11'h000 and
+the fixed bit 1). The manufacturer field is a placeholder, so you must set
+the parameter to the chip's manufacturer code, part number and version. The
+ID register at AHB-Lite offset 0x000 reads the same value. Give each instance
+its own value if your test software must tell them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - MBIST_STATUS bit
+     - Content
+   * - 0
+     - DONE, set when a BIST ends and cleared when a new BIST starts and by
+       ``rst_n``
+   * - 1
+     - BUSY, high while a BIST is pending or running
+   * - 2 + 9e + m
+     - Fail flag of macro m of engine e (e = 0 to 7). Macros 0 to 3 are
+       window buffer 0 lanes 0 to 3, macros 4 to 7 are buffer 1 lanes 0 to
+       3, and macro 8 is the program memory. Valid only when DONE is 1.
+
+To run BIST on all 72 macros, you:
+
+#. stop the input stream or set CTRL.HOLD, because BIST waits until
+   dispatch is between documents and every dealt row has left,
+#. load MBIST_RUN,
+#. load MBIST_STATUS and repeat Capture-DR and Shift-DR until DONE is 1,
+#. read the 72 fail flags from that same shift,
+#. load another instruction, then reload and commit the path program, which
+   BIST overwrites.
+
+In the BIST simulation on the final netlists, with the block idle, DONE is
+first captured 97 ``tck`` cycles after the MBIST_RUN update when polled every
+6 ``tck`` cycles. That is 2,717 ``clk``
+cycles, of which the March C- elements take 2,560 and the crossings and the
+polling the rest. Poll DONE rather than waiting a fixed time.
 
 
 Hand-off views
 --------------
 
-The project's Makefile builds the views from a clean checkout. Timing figures
-on paths through the SRAM macros rest on a typical-only macro model and are
-estimates.
+``make handoff`` builds the views from the routed layouts into
+``build/handoff``, which is never committed, in about 4.5 minutes. It reads
+every view back and holds it to the ports of the final netlists, writes the
+results to ``checks.txt`` and a ``SHA256SUMS`` list, and fails if any check
+fails. ``make handoff-bad`` then runs each check on one of nine faulty copies
+and passes only if every check refuses its copy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 32 68
 
    * - View
-     - Content
-   * - GDS
-     - The block's merged layout, with the engines placed in it
-   * - LEF
-     - Abstract with the L outline, pins, routing blockages and power pins
-   * - Liberty
-     - One timing model for each sign-off corner, SS and FF
-   * - Netlist
-     - Final routed netlist of the top and of the engine partition
-   * - SPEF
-     - Extracted parasitics for each corner
-   * - SDC
-     - One constraint file for each mode (``func``, ``bist``, ``shift``)
-   * - Scan-chain definition
+     - Content and conventions
+   * - ``jpe_top.gds``
+     - The merged layout, with the eight engines in it
+   * - ``jpe_top.lef``
+     - Abstract of the L as two OVERLAP rectangles. ASAP7's technology LEF
+       has its OVERLAP layer commented out, so your reader must enable it.
+       M1 to M8 are blocked over the whole L, because the top's own M8 mesh
+       is not a pin, and the supply pins are on M9 only.
+   * - ``jpe_engine.lef``
+     - Abstract of the engine partition, supply pins on M6
+   * - ``jpe_top_{ss,tt,ff}.lib``, ``jpe_top_shift_{ss,tt,ff}.lib``
+     - Timing models of the whole block for the ``func`` and ``shift``
+       modes, one session a corner, with no driving cells and no derates.
+       The SRAM timing inside is typical-only at every corner.
+   * - ``jpe_engine_{ss,tt,ff}.lib``
+     - The engine models that the top was laid out against
+   * - ``jpe_top.v``, ``jpe_engine.v``
+     - Final netlists of the top and of the engine partition
+   * - ``jpe_top_{ss,tt,ff}.spef``, ``jpe_engine_{ss,tt,ff}.spef``
+     - Parasitics per level and corner. ASAP7 has one set of extraction
+       rules, so the three corners hold the same extraction.
+   * - ``jpe_top_{func,bist,shift}_{ss,tt,ff}.sdc``
+     - Constraints per mode and corner with the port delays as numbers.
+       Each port's clock reconvergence credit is folded into its delay, so
+       output delays differ from port to port.
+   * - ``jpe_top_scan.json``, ``jpe_top_scan.txt``
      - Scan ports, chain order, lockup latches and chain lengths
-   * - BIST definition
-     - TAP instructions, MBIST_STATUS bit layout and macro map
+   * - ``jpe_top_bist.json``, ``jpe_top_bist.txt``
+     - TAP instructions, MBIST_STATUS layout and the macro behind each fail
+       flag
 
-The engine views are written one corner per session, so each corner's engine
-Liberty and SPEF come from a session of their own.
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Level
+     - Whole sign-off run
+     - Setup at SS
+     - Hold at FF
+   * - Engine partition
+     - SIGNOFF PASS (28 checks)
+     - +23.5 ps
+     - +7.2 ps
+   * - Top
+     - (layout H, SIGNOFF FAIL on electrical alone)
+     - +12.8 ps (every mode)
+     - +8.5 ps (worst of func, bist and shift at SS, TT and FF)
+
+Flat timing across both levels misses by 0.2 ps in ``func`` and ``bist`` at
+SS and passes in every other mode and corner, so this miss stays open. The
+scan shift and BIST simulations pass on the final netlists. They are
+zero-delay runs on the kit's cell models, and their timing rests on the
+sign-off timing checks.
+
+
+Estimates
+---------
+
+The SRAM macros have a typical-only timing view, and their power is what
+their Liberty states plus 0.25 mW added to the program macro. These figures
+therefore rest on that model and are estimates:
+
+* every setup and hold figure on a path into or out of a macro, at every
+  corner, including those inside the Liberty models of the block,
+* the power figures and the static IR drops of both levels,
+* BIST at 1.4 GHz, because its timing rests on the same macro view.

@@ -206,9 +206,8 @@ Top ports
      - ``scan_clk``
      - Scan chain outputs
 
-``NUM_ENGINES`` comes from ``jpe_pkg`` (8 unless the first synthesis changes
-it). ``jpe_top`` has one parameter, ``IDCODE``, described under Test access
-port. In the RTL ``scan_out`` is tied low, and the chains are inserted in the
+``NUM_ENGINES`` is 8, set in ``jpe_pkg``. ``jpe_top`` has one parameter,
+``IDCODE``, described under Test access port. In the RTL ``scan_out`` is tied low, and the chains are inserted in the
 layout flow.
 
 Each interface has a budget outside the block, for both the maximum and the
@@ -224,23 +223,24 @@ every output drives 10 fF.
      - Budget outside the block
      - Modes
    * - Input stream, ``clk``, ``rst_n``
-     - inner edge, at the inner corner
+     - inner edge (the notch's south edge), from the inner corner eastward,
+       on M5
      - 285 ps
      - ``func``, ``bist``
    * - Output stream
-     - south
+     - south, at the foot of the vertical spine, on M5 and M3
      - 390 ps
      - ``func``, ``bist``
    * - AHB-Lite
-     - west
+     - west, in the horizontal spine, on M4
      - 625 ps
      - ``func``, ``bist``
    * - TAP
-     - west
+     - west, in the horizontal spine, on M4
      - 8 ns
      - every mode
    * - Scan
-     - west
+     - west, in the horizontal spine, on M4
      - 4 ns
      - ``shift``
 
@@ -559,7 +559,8 @@ Test access port
 The TAP follows IEEE 1149.1, on ``tck`` with the asynchronous reset
 ``trst_n``. The instruction register is 4 bits and captures 4'b0001.
 Test-Logic-Reset selects IDCODE. Data registers shift least significant bit
-first.
+first. ``tdo`` changes on the falling edge of ``tck`` and is driven low
+outside Shift-IR and Shift-DR, because the block has no tri-state output.
 
 .. list-table::
    :header-rows: 1
@@ -641,9 +642,11 @@ To run BIST, you:
 #. load MBIST_STATUS and repeat Capture-DR and Shift-DR until DONE is 1,
 #. read the fail flags from that same shift.
 
-The core starts BIST on a rising edge of the request that it sees after its
-own reset. A request level that is already high when ``rst_n`` ends is not an
-edge. BIST then waits until dispatch has stopped at a document boundary, every
+The march takes 2,560 ``clk`` cycles, and the crossings add a few ``clk``
+and ``tck`` cycles on each side of it, so you must poll DONE rather than wait
+a fixed time. The core starts BIST on a rising edge of the request that it
+sees after its own reset. A request level that is already high when
+``rst_n`` ends is not an edge. BIST then waits until dispatch has stopped at a document boundary, every
 dealt row has left and every engine has both window buffers free. Requests
 while a BIST is pending or running are ignored, and neither a new instruction
 nor ``trst_n`` aborts a BIST. To run BIST again you must load another

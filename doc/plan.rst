@@ -791,10 +791,9 @@ to itself.
 Each engine's returned credit is registered in a top flop in the channel
 beside the engine's pin, as the engine's output budget assumes. The
 south-west engine takes the west trunk, because on the south trunk its input
-wires filled the 12 um channel above the south-middle engine. No top
-placement has yet given a global route free of overflow, so these widths are
-not yet confirmed by a routed top (runs record, Top placement and its
-overflow).
+wires filled the 12 um channel above the south-middle engine. These widths
+carry the routed top of the closure pass with no router violation (runs
+record, Closure pass).
 
 Pins
 ~~~~
@@ -833,27 +832,36 @@ VSS pair under every column and row of bump sites, so that every bump lands on
 a strap of its own rail. The top's IR analysis feeds the grid at bump-sized
 points on the M9 straps. M7 straps take the supply down to each engine's M6
 straps and to the grid of the top's own logic. Inside an engine the grid is
-M1 and M2 rails along the cell rows with M5 and M6 straps at a 4.32 um
-pitch, and its supply pins are on M6. At the top the M8 and M9 straps are
-1.6 um wide, in pairs 6.4 um apart every 25 um, and the M7 straps are
-0.544 um wide at a 10.8 um pitch. These widths are not yet checked, because
-the top's IR drop has not been run.
+M1 and M2 rails along the cell rows with M5 straps every 2.16 um and M6
+straps every 4.32 um, and its supply pins are on M6. At the top the M8 and
+M9 straps are 2.0 um wide, VDD and VSS alternating every 3.125 um, and the
+M7 straps are 0.544 um wide at a 10.8 um pitch. The top's rails reach M7
+through 0.12 um M5 straps centred under the M7 straps every 10.8 um and
+0.288 um M6 straps every 5.4 um, the stack of the engine's grid. V6 to V8 take
+cut pitches of 78, 78 and 114 nm, since the default via arrays break the
+kit's cut spacing.
 
 The specification's IR limit is 3% per rail at 1.25 times peak load, so at
 peak load the static drop must stay at 3% / 1.25 = 2.4%. The drops of the two
 levels add, and the limit is shared as 2.0% on the top grid from the bumps to
 the engine pins and 0.4% inside an engine. Peak load is all engines walking
-deep programs while their windows fill, taken from the workload run's
-activity. For IR each ``fakeram_256x64`` counts at least 3 mW and each
+deep programs while their windows fill, taken from the peak run's activity
+(Peak load and power activity, below). For IR each ``fakeram_256x64`` counts at least 3 mW and each
 ``fakeram7_64x256`` at least 4 mW when accessed every cycle. Liberty's 3.77 mW
 covers the first, and 0.25 mW is added to the second. With every macro clocked
 in every cycle the macros draw at most 8 x (8 x 3.77 + 4.02) = 273 mW, and the
 clock gating in the wrappers lowers this to the accessed macros only.
 
-The engine's static drop on its workload activity is 0.276% on VDD and
-0.241% on VSS, within its 0.4% share. This figure is an estimate, because the
-macros' power is only what their Liberty and the added 0.25 mW state.
-The top's drop has not been measured yet.
+The engine's static drop on the peak run's activity is 0.175% on VDD and
+0.193% on VSS, within its 0.4% share (engine whole run of the closure pass).
+With the first M5 pitch of 4.32 um it read 0.425% and 0.449%. These figures
+are estimates, because the macros' power is only what their Liberty and the
+added 0.25 mW state. The top's drop on the same activity, with each engine at its own
+38.67 mW, is 1.69% on VDD and 1.44% on VSS against its 2.0% share (top
+whole run of layout H), so the levels add to 1.87% and 1.63% against
+2.4%. The first grid of the closure pass, with M6 straps every 10.8 um,
+1.6 um M8 and M9 straps and one fed M9 strap a bump, read 2.42% and
+3.58%.
 
 Peak load and power activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -303,6 +303,76 @@ and sign-off runs, each group in the order in which its runs were made.
      - 41
      - 12
      - 44,432 cells
+   * - Engine, frozen outline and M5 straps every 2.16 um (`closure pass <closure_pass.rst>`_)
+     - 06bd308
+     - engine
+     - GDS and views
+     - +19.4
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 35,650 cells
+   * - Top layout C, engine start from the estimate (`closure pass <closure_pass.rst>`_)
+     - work tree
+     - top
+     - routed, ECO
+     - +2.4
+     - 0.0
+     - +8.4
+     - --
+     - 0
+     - 42,650 cells
+   * - Top layout D, the view's whole gap (`closure pass <closure_pass.rst>`_)
+     - work tree
+     - top
+     - stopped at the route gate, -78.2 ps at global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Top layout E, the view's whole gap on the final engine (`closure pass <closure_pass.rst>`_)
+     - work tree
+     - top
+     - routed, ECO
+     - +4.3
+     - 0.0
+     - +8.8
+     - --
+     - 0
+     - 43,348 cells
+   * - Top layout F, half the view's gap (`closure pass <closure_pass.rst>`_)
+     - 1bfcd21
+     - top
+     - routed, ECO
+     - +6.4
+     - 0.0
+     - +8.7
+     - 20
+     - 0
+     - 42,317 cells
+   * - Top layout G, grid for peak load (`closure pass <closure_pass.rst>`_)
+     - 5829cb0
+     - top
+     - routed, ECO
+     - +11.6
+     - 0.0
+     - +8.8
+     - 7
+     - 0
+     - 42,521 cells
+   * - Top layout H, input paths to the flat mean (`closure pass <closure_pass.rst>`_)
+     - 80b6e41
+     - top
+     - routed, ECO
+     - +16.5
+     - 0.0
+     - +8.8
+     - 7
+     - 0
+     - 42,519 cells
    * - Engine early check
      - 604d564
      - engine
@@ -474,6 +544,47 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 45,941 cells
 
+   * - Engine whole sign-off, peak activity, first M5 pitch (`closure pass <closure_pass.rst>`_)
+     - 9f83c4e layout
+     - engine
+     - FAIL on ir, 0.425% and 0.449%
+     - +19.8
+     - --
+     - +7.0
+     - --
+     - --
+     - 35,940 cells
+   * - Engine whole sign-off (`closure pass <closure_pass.rst>`_)
+     - 06bd308 layout
+     - engine
+     - sign-off PASS, 28 checks
+     - +23.5
+     - --
+     - +7.2
+     - --
+     - --
+     - 35,650 cells
+   * - Top whole sign-off, layout F (`closure pass <closure_pass.rst>`_)
+     - 1bfcd21 layout
+     - top
+     - FAIL on ir (2.42%, 3.58%) and electrical; drc and levels pass
+     - +20.3
+     - --
+     - +8.4
+     - --
+     - --
+     - 42,317 cells
+   * - Top whole sign-off, layout H (`closure pass <closure_pass.rst>`_)
+     - 80b6e41 layout
+     - top
+     - FAIL on electrical alone, 28 checks pass; ir 1.69% and 1.44%
+     - +12.8
+     - --
+     - +8.5
+     - --
+     - --
+     - 42,519 cells
+
 Records
 -------
 
@@ -487,6 +598,7 @@ Records
 * `Mutants base run <mutants_base_run.rst>`_
 * `Engine sign-off <engine_signoff.rst>`_
 * `Top second pass: test mode, output stage and second whole run <top_second_pass.rst>`_
+* `Closure pass: grid, engine clock start, peak load and the whole runs <closure_pass.rst>`_
 
 Pictures
 --------
@@ -511,19 +623,18 @@ To renew a picture, run its target and then the script, for example::
      - Engine placement of the first floorplan, with abutting window macros
      - ``make engine-picture`` at commit 604d564, reduced
    * - ``engine_final.png``
-     - Engine final layout, macros 0.48 um apart
+     - Engine final layout of commit 06bd308, macros 0.48 um apart
      - ``make engine-picture``, reduced
    * - ``top_placed.png``
      - Top placement of the first floorplan (the run with 6,383 tracks of
        overflow)
      - ``make top-picture`` at commit 6188a33, reduced
    * - ``top_final.png``
-     - Routed top after the ECO stage, layout of commit fec9f87
+     - Routed top after the ECO stage, layout H of commit 80b6e41
      - ``make top-picture``, reduced
    * - ``top_congestion.png``
-     - Global-route congestion map of the top, layout of commit 8ceeabc
-       (the same placement as fec9f87), 160 tracks over the 20% reserve,
-       none beyond the real tracks
+     - Global-route congestion map of the top, layout H of commit
+       80b6e41, 7 tracks over the 20% reserve, none beyond the real tracks
      - ``make top-groute``, copied
    * - ``top_congestion_placed.png``
      - Congestion map of the top placement on the final engine views, with

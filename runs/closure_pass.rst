@@ -216,11 +216,114 @@ strap nearest the core's top edge lay 10 um below it. The slew miss is a
 south-row engine input that crosses a middle-row engine on M7, which the
 flow holds unbuffered and reads at 218 ps.
 
+Layouts G and H
+---------------
+
+Layout G (commit 5829cb0) takes the grid changes for the peak-load drop:
+M6 straps of each net every 5.4 um, M8 and M9 straps 2.0 um wide, and each
+bump fed on every M9 strap of its net under its pad. Its ECO stage also
+sizes up the drivers of engine inputs whose slew in the flow passes
+185 ps, but those drivers are INVx13 already, so the slew class stays.
+Layout H (commit 80b6e41) repairs paths from input ports to the estimated
+mean over both levels (543.1 ps against the top's 531.3 ps at SS, a
+12.9 ps margin); in G the estimate took the engine pins' arrivals at the
+fast corner and kept a 1 ps margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Layout
+     - Setup after the detailed route (ps)
+     - Setup after the ECO stage (ps)
+     - Hold at FF (ps)
+     - Flat setup at SS (ps)
+     - Cells
+   * - F
+     - +6.4
+     - +6.4
+     - +8.7
+     - -1.0
+     - 42,317
+   * - G
+     - +11.6
+     - +11.6
+     - +8.8
+     - -5.1
+     - 42,521
+   * - H
+     - +11.6
+     - +16.5
+     - +8.8
+     - -0.2
+     - 42,519
+   * - H, margin 6 ps over the estimate (not kept)
+     - +11.6
+     - +10.2
+     - +8.8
+     - -6.3
+     - 42,518
+
+On layout H and its engine the own checks design-figures (327,719 cells,
+SLVT 14.9%, stitching 1.92% top), port-skew (largest 26.3 ps against
+35.7 ps), reset-xprop, scan-shift with its bad case and bist-gate with its
+bad case pass; flat-timing fails by 0.2 ps at SS from ``m_axis_tready``
+into ``u_row_pack.read_pointer``.
+
+Top whole run, layout H
+-----------------------
+
+The top's whole run on layout H with the same engine (``--record``, 84
+minutes beside a CI run) reads SIGNOFF FAIL on electrical alone; 28 checks
+pass. Setup +12.8 ps at SS (``m_axis_tready`` into
+``u_row_pack.read_pointer``), hold +8.5 ps, DRC on the 434 drawn windows,
+LVS, clocks, level check, coverage (99.7% and 97.0%) and mutants (26 of 30,
+16 of 20) pass, and the power of 342.3 mW at TT on the peak run gives:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.6911 % (at most 2), 11.8 mV at hold20539 (298.971, 394.47)
+           drop/VSS 1.4414 % (at most 2), 10.1 mV at hold24065 (293.841, 394.74)
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/SS: 3 pins over; worst g_engine[6].u_engine/in_data[170] 0.3367 ns (at most 0.3199)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Layout F
+     - Layout H
+     - Limit
+   * - Drop, VDD and VSS
+     - 2.42%, 3.58%
+     - 1.69%, 1.44%
+     - 2.0%
+   * - Sum with the engine (own check ``ir-sum``)
+     - not run
+     - 1.87%, 1.63%
+     - 2.4%
+   * - Setup and hold
+     - +20.3 ps, +8.4 ps
+     - +12.8 ps, +8.5 ps
+     - 0
+   * - Engine input pins over the slew limit at SS
+     - 1
+     - 3
+     - 0
+
+The slew class is listed in ``signoff/pending``. A clean clone of commit
+80b6e41 passed ``.ci/run`` in 84 minutes beside this run.
+
 Not done
 --------
 
-Flat timing at SS misses by 1.0 ps from ``m_axis_tready`` into
-``u_row_pack.read_select[3]``, the 390 ps input of the output stage. The setup
-margin at global route (-15.6 ps) still depends on the placement, and the
-output stage's clock arrival on the tree; neither was given region or
-guide constraints in this pass.
+Flat timing at SS misses by 0.2 ps from ``m_axis_tready`` into
+``u_row_pack.read_pointer`` on layout H, the 390 ps input of the output
+stage; a larger input margin in the ECO stage made it worse. The setup
+margin at global route (-15.6 ps on F, -1.1 ps on G) still depends on the
+placement, and the output stage's clock arrival on the tree; neither was
+given region or guide constraints in this pass. The engine inputs that
+cross a middle-row engine need a wider wire or another route for their
+slew. Release 1.0 and a clean-checkout ``make signoff`` were not run.
