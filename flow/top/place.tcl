@@ -250,6 +250,7 @@ foreach {column entries} $columns {
 # on M7, where no buffer can stand, and a buffer placed beside the engine
 # would pull the net into the spines.
 set held_nets {}
+set held_drivers [dict create]
 foreach inst $held_engines {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -262,7 +263,8 @@ foreach inst $held_engines {
       set input [lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
       set flop [driver_of [$input getNet]]
       if {$flop eq "NULL" || ![string match SDFH* [[[$flop getInst] getMaster] getName]]} continue
-      lappend nets [$input getNet]
+      set box [$iterm getBBox]
+      dict lappend held_drivers $inst [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [$driver getInst]]
     } elseif {![string match SDFH* [$cell getName]]} {
       continue
     }
@@ -273,6 +275,43 @@ foreach inst $held_engines {
   }
 }
 puts "place: [llength $held_nets] input nets of [llength $held_engines] south-row engines kept unbuffered"
+
+# Stand each held net's driver at the foot of the spine, over its pin.
+# Sign-off's extraction lumps the resistance of these nets, and read their
+# slew up to 337 ps against 320 ps with the drivers beside their flops in
+# the middle of the spine, up to 30 um east or west of the pins (wires of
+# 205 to 237 um). From the foot the wire runs 186 um straight down, and
+# the slew of an unbuffered wire grows with the square of its length. The
+# inverters fill rows upward from the foot, each within 1 um of its pin.
+# The net from the flop to its inverter is not held: repair may buffer it,
+# and a scan chain that joins the flop's output there gets buffered too
+# (held, one such branch of 200 um read 604 ps of slew at sign-off).
+set foot [expr {ceil($spine_bottom / 0.27) * 0.27}]
+dict for {inst drivers} $held_drivers {
+  set row_ends {}
+  foreach entry [lsort -real -index 0 $drivers] {
+    lassign $entry pin_x driver
+    set width [expr {[[$driver getMaster] getWidth] / double($dbu)}]
+    set want [expr {$pin_x - $width / 2.0}]
+    set row 0
+    while {$row < [llength $row_ends] && [lindex $row_ends $row] + 0.054 > $want + 1.0} {
+      incr row
+    }
+    set x [expr {$row < [llength $row_ends] ? max($want, [lindex $row_ends $row] + 0.054) : $want}]
+    set x [expr {ceil($x / 0.054) * 0.054}]
+    if {$row < [llength $row_ends]} {
+      lset row_ends $row [expr {$x + $width}]
+    } else {
+      lappend row_ends [expr {$x + $width}]
+    }
+    $driver setPlacementStatus PLACED
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round(($foot + $row * 0.27) * $dbu)}]
+    $driver setPlacementStatus FIRM
+    lappend datapath $driver
+  }
+  puts [format "place: %d drivers of %s at the foot of the spine in %d rows from y %.2f um" \
+    [llength $drivers] [$inst getName] [llength $row_ends] $foot]
+}
 
 # Place the cells in the spines
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
