@@ -32,45 +32,51 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
   dict set clock_means $corner [::clock_arrival::mean $pins]
 }
 
-# Estimate the mean over both levels at the slow corner.
-# Port budgets in flat timing count from the mean over the top's and the
-# engines' registers, and each engine's registers arrive at its pin's
-# arrival plus the engine's own mean at the pin's slew, which its view
-# stage writes. Paths from the input ports are repaired to the margin by
-# which that mean lies after the top's own.
-set channel [open $::env(ENGINE_CLOCK)]
-set engine_table {}
-foreach {key slew mean view count} [read $channel] {
-  lappend engine_table $slew $mean
-  set engine_registers $count
+# Hold the port paths to the flat check's reference register.
+# Port budgets count from the register nearest the mean clock arrival.
+# Over both levels that register is another one than the top's own, and
+# with the derates its late and early arrivals differ from the top's by
+# more than the means do (layout I: 586.3 against 571.9 ps late at the
+# slow corner, means 548.2 ps on both). The flat reference stage reads it
+# from the routed top and the final engine. For this session every setup
+# budget of the core clock's ports grows by the difference, so that setup
+# and hold repair both keep it, and the budgets are put back before the
+# stage's own figures are written.
+set channel [open $::env(FLAT_REFERENCE)]
+lassign [read $channel] flat_pin flat_early flat_late
+close $channel
+set top_pin [lindex [at_mean_arrival clk] end]
+with_output_to_variable text {report_arrival -scene ss -digits 6 [get_pins $top_pin]}
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> top_early top_late]} {
+  error "eco: no clock arrival at the reference $top_pin"
+}
+set input_margin [expr {max(0.0, $flat_late - $top_late) + 1.0}]
+set output_margin [expr {max(0.0, $top_early - $flat_early) + 1.0}]
+puts [format "eco: reference %s at %.1f to %.1f ps, flat reference at %.1f to %.1f ps; input margin %.1f ps, output margin %.1f ps" \
+  $top_pin $top_early $top_late $flat_early $flat_late $input_margin $output_margin]
+write_sdc $out/${to}_budgets.sdc
+set channel [open $out/${to}_budgets.sdc]
+set budgets {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(set_input_delay|set_output_delay) ([-0-9.]+) (.*-clock \[get_clocks \{clk\}\].*-max.*)$} $line -> command value rest]} {
+    lappend budgets [list $command $value $rest]
+  }
 }
 close $channel
-proc engine_mean_at {slew} {
-  lassign [lrange $::engine_table 0 3] slew0 mean0 slew1 mean1
-  foreach {next_slew next_mean} [lrange $::engine_table 4 end] {
-    if {$slew <= $slew1} break
-    lassign [list $slew1 $mean1 $next_slew $next_mean] slew0 mean0 slew1 mean1
-  }
-  expr {$mean0 + ($mean1 - $mean0) * ($slew - $slew0) / ($slew1 - $slew0)}
+if {![llength $budgets]} {
+  error "eco: no setup budget of the core clock's ports in $out/${to}_budgets.sdc"
 }
-set top_registers [dict size [dict get [::clock_arrival::sinks clk] ss]]
-set sum [expr {[dict get $clock_means ss] * $top_registers}]
-set count $top_registers
-foreach cell [get_cells *] {
-  if {[get_property $cell ref_name] ne "jpe_engine"} continue
-  set pin [get_pins -of_objects $cell -filter "name == clk"]
-  with_output_to_variable text {report_arrival -scene ss -digits 6 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "eco: no clock arrival at [get_full_name $pin]"
+proc set_budgets {input_add output_add} {
+  foreach budget $::budgets {
+    lassign $budget command value rest
+    # With -add_delay the larger of the old and new budgets would stay
+    set rest [string map {"-add_delay " ""} $rest]
+    set add [expr {$command eq "set_input_delay" ? $input_add : $output_add}]
+    eval [list $command [expr {$value + $add}]] $rest
   }
-  set arrival [expr {($early + $late) / 2.0}]
-  set sum [expr {$sum + $engine_registers * ($arrival + [engine_mean_at [get_property $pin slew_max_rise]])}]
-  incr count $engine_registers
 }
-set flat_mean [expr {$sum / $count}]
-set input_margin [expr {max(1.0, $flat_mean - [dict get $clock_means ss] + 1.0)}]
-puts [format "eco: mean clock arrival at ss %.1f ps at the top's registers, %.1f ps over both levels; input margin %.1f ps" \
-  [dict get $clock_means ss] $flat_mean $input_margin]
+set_budgets $input_margin $output_margin
+puts "eco: [llength $budgets] setup budgets of the core clock's ports raised"
 
 # Free the rows and open an incremental route
 remove_fillers
@@ -357,11 +363,8 @@ proc undo_delay {record} {
 # copy of a driver of 16 loads or more that takes the far half of them.
 proc repair_worst_path {} {
   set path ""
-  foreach candidate [find_timing_paths -path_delay max -corner ss -slack_max [expr {max($::setup_margin, $::input_margin)}] \
+  foreach candidate [find_timing_paths -path_delay max -corner ss -slack_max $::setup_margin \
     -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-    set start [get_full_name [get_property $candidate startpoint]]
-    set margin [expr {[llength [get_ports -quiet $start]] ? $::input_margin : $::setup_margin}]
-    if {[get_property $candidate slack] >= $margin} continue
     if {![dict exists $::skipped [get_full_name [get_property $candidate endpoint]]]} {
       set path $candidate
       break
@@ -790,6 +793,9 @@ foreach net [$block getNets] {
   }
 }
 set scan_share [expr {100.0 * $scan_wire / $all_wire}]
+
+# Put the port budgets back
+set_budgets 0.0 0.0
 
 # Extract the routed wires and time both corners.
 # The kit has one set of extraction rules, so the two corners' files are

@@ -41,7 +41,7 @@ TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/
   flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
 
 TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-place \
-  top-route-estimate top-cts top-groute top-route top-final top-eco top-bumps top-check top-picture
+  top-route-estimate top-cts top-groute top-route top-final top-flat-reference top-eco top-bumps top-check top-picture
 .PHONY: $(TOP_TARGETS) clean-top
 
 # Every top stage runs on eight threads
@@ -131,20 +131,32 @@ top-final: top-route engine-gds
 	  python3 flow/common/gds.py --def $(TOP_BUILD)/6_final.def --top $(TOP) $(TOP_GDS_ARGS) \
 	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/6_final.gds
 
+# Read the flat check's reference register on the routed top and the
+# final engine, for the port budgets of the ECO stage
+FLAT_REFERENCE := $(TOP_BUILD)/6_final_flat_reference.txt
+top-flat-reference: top-final
+	@$(STAGE) top-flat-reference $(TOP_BUILD) \
+	  "flow/top/flat_reference.tcl checks/flat_setup.tcl $(TOP_SDC) $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+	   $(ENGINE_FINAL).v $(ENGINE_FINAL).spef" \
+	  "$(FLAT_REFERENCE)" -- \
+	  env LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" ENGINE_NETLIST=$(ENGINE_FINAL).v ENGINE_SPEF=$(ENGINE_FINAL).spef \
+	  TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef LEVEL=flat MODE=func CORNER=ss \
+	  SDC=$(TOP_SDC) FLAT_REFERENCE=$(FLAT_REFERENCE) $(PNR_RUN) flow/top/flat_reference.tcl
+
 # Repair the last setup misses on the routed layout, in two rounds.
 # The second round times the first round's own extraction, so that it
 # sees the wires of the cells that the first one changed.
-top-eco: top-final
+top-eco: top-final top-flat-reference
 	@$(STAGE) top-eco-1 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(ENGINE_CLOCK) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
+	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
 	  "$(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" -- \
-	  env $(TOP_LAYOUT_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 \
+	  env $(TOP_LAYOUT_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 FLAT_REFERENCE=$(FLAT_REFERENCE) \
 	  ECO_SPEF_SS=$(TOP_BUILD)/6_final.spef ECO_SPEF_FF=$(TOP_BUILD)/6_final.spef $(PNR_RUN) flow/top/eco.tcl
 	@$(STAGE) top-eco-2 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(ENGINE_CLOCK) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
+	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_ss.spef \
 	   $(TOP_BUILD)/7_eco_ff.spef $(TOP_BUILD)/7_eco_summary.txt" -- \
-	  env $(TOP_LAYOUT_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco \
+	  env $(TOP_LAYOUT_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco FLAT_REFERENCE=$(FLAT_REFERENCE) \
 	  ECO_SPEF_SS=$(TOP_BUILD)/7_eco_1_ss.spef ECO_SPEF_FF=$(TOP_BUILD)/7_eco_1_ff.spef $(PNR_RUN) flow/top/eco.tcl
 	@$(STAGE) top-eco-gds $(TOP_BUILD) \
 	  "flow/common/gds.py $(TOP_BUILD)/7_eco.def $(ENGINE_GDS) $(ENGINE_VIEW_LEF)" \
