@@ -26,11 +26,14 @@ pictures: engine-picture
 
 # Build both levels, then run the sign-off command on each and the
 # project's own checks. Every part runs, and the target fails if any failed.
+# SIGNOFF_FLAGS goes to each sign-off run: --release for the release bars,
+# --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: engine top
 	@failed=""; \
 	for level in jpe_engine jpe_top; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	  echo "signoff: $$level $(SIGNOFF_FLAGS)"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
