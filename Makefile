@@ -27,7 +27,8 @@ pictures: engine-picture
 # Build both levels, then run the sign-off command on each and the
 # project's own checks. Every part runs, and the target fails if any failed.
 # SIGNOFF_FLAGS goes to each sign-off run: --release for the release bars,
-# --record to renew runs/signoff.csv.
+# or --record to renew runs/signoff.csv. The command takes the two only in
+# separate runs, since a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 signoff: engine top
 	@failed=""; \

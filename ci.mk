@@ -9,7 +9,12 @@ CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
 CI_LAYOUT_CHECKS := constrained,exceptions,macros,grid,routing,slack
 
-.PHONY: ci lint bench early check-targets flow-ci model-check equiv-ci layout-gates router-gates
+# Cores for each sign-off run; left empty, the command takes every core
+CI_SIGNOFF_CORES ?=
+CI_SIGNOFF_JOBS = $(if $(CI_SIGNOFF_CORES),-j $(CI_SIGNOFF_CORES))
+
+.PHONY: ci ci-lanes lint bench early early-engine early-top check-targets flow-ci model-check equiv-ci \
+  layout-gates layout-gates-engine layout-gates-top router-gates router-gates-engine router-gates-top
 
 # Lint the whole design
 lint:
@@ -34,17 +39,19 @@ model-check:
 
 # Run the bench and the source checks through the sign-off command
 bench:
-	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_SOURCE_CHECKS) --out $(CI_BUILD)/bench
+	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_SOURCE_CHECKS) $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/bench
 
 # Hold each level's constraints to its limits on the placed design
-early: engine-place top-place
-	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_BUILD)/4_place.def --out $(CI_BUILD)/early_engine
-	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/early_top
+early: early-engine early-top
+
+early-engine:
+	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_BUILD)/4_place.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_engine
+
+early-top:
+	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_BUILD)/4_place.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_top
 
 # Hold the placed design to the floorplan and scan targets
 check-targets: top-check
-
-own-checks-ci: flow-ci
 
 # Build both levels as far as the flow goes
 flow-ci: engine top
@@ -53,31 +60,169 @@ flow-ci: engine top
 # endpoints, constraints that match nothing, macros, supply connections,
 # unrouted or shorted nets and slack. A miss that signoff/pending lists
 # leaves the run open, which passes here; any other fails it.
-layout-gates: flow-ci
-	$(SIGNOFF) run signoff/jpe_engine.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_BUILD)/layout_engine
-	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_BUILD)/layout_top
+layout-gates: layout-gates-engine layout-gates-top
+
+layout-gates-engine:
+	$(SIGNOFF) run signoff/jpe_engine.toml --only $(CI_LAYOUT_CHECKS) $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/layout_engine
+
+layout-gates-top:
+	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_LAYOUT_CHECKS) $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/layout_top
 
 # Fail on a violation that the router left in a level's last route,
 # unless signoff/pending lists that level's drc item
-router-gates: flow-ci
-	@for entry in jpe_engine:$(ENGINE_BUILD)/7_route_drc.rpt jpe_top:$(TOP_BUILD)/7_eco_drc.rpt; do \
-	  level=$${entry%%:*}; report=$${entry#*:}; \
-	  [ -f $$report ] || { echo "router-gates: $$level: no router report $$report"; exit 1; }; \
-	  count=$$(grep -c 'violation type:' $$report || true); \
-	  if [ "$$count" -gt 0 ] && ! grep -q "^$$level:drc " signoff/pending; then \
-	    echo "router-gates: $$level: $$count router violations in $$report, not listed in signoff/pending"; exit 1; \
-	  fi; \
-	  echo "router-gates: $$level: $$count router violations in $$report"; \
-	done
+router-gates: router-gates-engine router-gates-top
+
+define router_gate
+	@level=$(1); report=$(2); \
+	[ -f $$report ] || { echo "router-gates: $$level: no router report $$report"; exit 1; }; \
+	count=$$(grep -c 'violation type:' $$report || true); \
+	if [ "$$count" -gt 0 ] && ! grep -q "^$$level:drc " signoff/pending; then \
+	  echo "router-gates: $$level: $$count router violations in $$report, not listed in signoff/pending"; exit 1; \
+	fi; \
+	echo "router-gates: $$level: $$count router violations in $$report"
+endef
+
+router-gates-engine:
+	$(call router_gate,jpe_engine,$(ENGINE_BUILD)/7_route_drc.rpt)
+
+router-gates-top:
+	$(call router_gate,jpe_top,$(TOP_BUILD)/7_eco_drc.rpt)
 
 # Prove each level's last netlist equal to its RTL
-equiv-ci: flow-ci
+equiv-ci:
 	$(MAKE) --no-print-directory equiv
 
-ci: | $(CI_BUILD)
-ci: lint model-check bench flow-ci router-gates layout-gates early check-targets equiv-ci own-checks-ci
-	@echo "ci: all checks passed"
+# Outside a CI lane, build what each check reads first. In a lane the
+# flow is built already, and the check's make must not write where
+# another lane works.
+ifndef CI_LANE
+early-engine: engine-place
+early-top: top-place
+router-gates-engine layout-gates-engine: engine
+router-gates-top layout-gates-top equiv-ci own-checks-ci: flow-ci
+endif
 
 model-check: | $(CI_BUILD)
 $(CI_BUILD):
 	mkdir -p $@
+
+# CI lanes
+# The flow lane holds the layout runs' pinned threads, and the check lane
+# takes the rest of the cores. The bench runs in the check lane ahead of
+# the level checks, and gets a lane of its own only where that still
+# leaves it seven cores, because the mutant check slows down sharply on
+# fewer. Where the check lane would get fewer than the four threads of
+# the equivalence check and the own checks, every part runs in turn.
+CI_CORES ?= $(shell nproc)
+CI_FLOW_WIDTH := $(THREADS)
+CI_CHECK_WIDTH := 4
+CI_BENCH_WIDTH := 7
+CI_SPARE := $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_WIDTH) - $(CI_CHECK_WIDTH) )))
+
+CI_SOURCE_PARTS := ci-lint ci-model-check
+CI_FLOW_PARTS := ci-engine-flow ci-top-place ci-check-targets ci-top-flow ci-router-gates-top ci-layout-gates-top
+CI_CHECK_PARTS := ci-router-gates-engine ci-early-engine ci-layout-gates-engine ci-early-top ci-equiv ci-own-checks
+CI_PARTS := $(CI_SOURCE_PARTS) ci-bench $(CI_FLOW_PARTS) $(CI_CHECK_PARTS)
+.PHONY: $(CI_PARTS)
+
+# Make each part of a lane wait for the one before it: $(call ci_chain,PARTS)
+ci_chain = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+
+# Chain a lane and give its parts the lane's width: $(call ci_lane,PARTS,WIDTH)
+ci_lane = $(call ci_chain,$(1))$(foreach part,$(1),$(eval $(part): private CI_WIDTH := $(2)))
+
+ifeq ($(shell [ $(CI_SPARE) -ge $(CI_BENCH_WIDTH) ] && echo yes),yes)
+CI_LANES := 3
+$(call ci_lane,$(CI_FLOW_PARTS),$(CI_FLOW_WIDTH))
+$(call ci_lane,$(CI_SOURCE_PARTS) $(CI_CHECK_PARTS),$(CI_CHECK_WIDTH))
+$(call ci_lane,ci-bench,$(CI_SPARE))
+CI_PLAN := three lanes, flow $(CI_FLOW_WIDTH) threads, checks $(CI_CHECK_WIDTH) and bench $(CI_SPARE)
+else ifeq ($(shell [ $(CI_SPARE) -ge 0 ] && echo yes),yes)
+CI_LANES := 2
+CI_CHECK_WIDTH := $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_WIDTH) )))
+$(call ci_lane,$(CI_FLOW_PARTS),$(CI_FLOW_WIDTH))
+$(call ci_lane,$(CI_SOURCE_PARTS) ci-bench $(CI_CHECK_PARTS),$(CI_CHECK_WIDTH))
+CI_PLAN := two lanes, flow $(CI_FLOW_WIDTH) threads and checks $(CI_CHECK_WIDTH)
+else
+CI_LANES := 1
+$(call ci_lane,$(CI_SOURCE_PARTS) ci-bench $(CI_FLOW_PARTS) $(CI_CHECK_PARTS),$(CI_CORES))
+CI_PLAN := one lane
+endif
+
+# Give the sign-off command the most cores whose peak stays within the
+# lane. It starts a run of up to four threads as soon as one of its cores
+# is free, so with -j J it can keep J + 3 threads busy, or 2J - 1 below four.
+ci_signoff_cores = $(shell width=$(1); if [ $$width -ge 7 ]; then echo $$((width - 3)); else echo $$(((width + 1) / 2)); fi)
+
+# Run one part in a make of its own and print its wall time, with each
+# line marked by the part: $(call ci_run,TARGETS)
+# The part's make gets -j1, since the lane holds only that part's threads,
+# and make's warning that this resets the jobserver is dropped.
+define ci_run
+	@echo "$@: started"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 CI_LANE=1 CI_SIGNOFF_CORES=$(call ci_signoff_cores,$(CI_WIDTH)) $(1) 2>&1 \
+	  | sed -u -e '/-j1 forced in submake/d' -e 's/^/$(@:ci-%=%) | /'; then \
+	  echo "$@: passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "$@: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+endef
+
+# Parts, each after the parts whose output it reads
+ci-lint:
+	$(call ci_run,lint)
+
+ci-model-check:
+	$(call ci_run,model-check)
+
+ci-bench:
+	$(call ci_run,bench)
+
+ci-engine-flow:
+	$(call ci_run,engine)
+
+ci-top-place: ci-engine-flow
+	$(call ci_run,top-place)
+
+ci-check-targets: ci-top-place
+	$(call ci_run,check-targets)
+
+ci-top-flow: ci-top-place
+	$(call ci_run,top)
+
+ci-router-gates-engine: ci-engine-flow
+	$(call ci_run,router-gates-engine)
+
+ci-early-engine: ci-engine-flow
+	$(call ci_run,early-engine)
+
+ci-layout-gates-engine: ci-engine-flow
+	$(call ci_run,layout-gates-engine)
+
+ci-early-top: ci-top-place
+	$(call ci_run,early-top)
+
+ci-router-gates-top: ci-top-flow
+	$(call ci_run,router-gates-top)
+
+ci-layout-gates-top: ci-top-flow
+	$(call ci_run,layout-gates-top)
+
+ci-equiv: ci-engine-flow ci-top-flow
+	$(call ci_run,equiv)
+
+ci-own-checks: ci-engine-flow ci-top-flow
+	$(call ci_run,own-checks-ci)
+
+ci-lanes: $(CI_PARTS)
+
+# Run every part in its lane and print the total
+ci:
+	@echo "ci: $(CI_CORES) cores, $(CI_PLAN)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j$(CI_LANES) ci-lanes; then \
+	  echo "ci: all checks passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
