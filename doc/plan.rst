@@ -788,6 +788,14 @@ plain channel because it carries the trunk to the south-row engines and the
 packed rows down to ``row_pack``, and it has the vertical layers M3, M5 and M7
 to itself.
 
+The inputs of the two outer south-row engines cross the middle-row engine
+above them on M7, where no buffer can stand. Each is driven by an inverter at
+the foot of the horizontal spine, straight over its pin, so that the
+unbuffered wire runs about 186 um; with the inverters beside their flops in
+the middle of the spine the wires were up to 237 um and three pins broke
+the engine view's slew limit at sign-off (runs record, Closure of the last
+classes and release 1.0).
+
 Each engine's returned credit is registered in a top flop in the channel
 beside the engine's pin, as the engine's output budget assumes. The
 south-west engine takes the west trunk, because on the south trunk its input

@@ -373,6 +373,26 @@ and sign-off runs, each group in the order in which its runs were made.
      - 7
      - 0
      - 42,519 cells
+   * - Top layout I, input drivers at the spine's foot (`release record <release.rst>`_)
+     - f077689 (first form), work tree
+     - top
+     - routed, ECO
+     - +5.3
+     - 0.0
+     - +9.0
+     - --
+     - 0
+     - 44,221 cells
+   * - Top layout J, ports held to the flat reference (`release record <release.rst>`_)
+     - 2cf446e
+     - top
+     - routed, ECO
+     - +5.0
+     - 0.0
+     - +7.0
+     - 28
+     - 0
+     - 41,933 cells
    * - Engine early check
      - 604d564
      - engine
@@ -584,6 +604,26 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - 42,519 cells
+   * - Top electrical and slack, layout I (`release record <release.rst>`_)
+     - f077689 (first form), work tree
+     - top
+     - sign-off --only electrical,slack: FAIL, one scan branch 0.604 ns, setup -6.8 ps
+     - -6.8
+     - -9.7
+     - +8.5
+     - --
+     - --
+     - --
+   * - Top electrical and slack, layout J (`release record <release.rst>`_)
+     - 2cf446e
+     - top
+     - sign-off --only electrical,slack: both pass (pending row to remove)
+     - +13.0
+     - --
+     - +6.2
+     - --
+     - --
+     - 41,933 cells
 
 Records
 -------
@@ -599,6 +639,7 @@ Records
 * `Engine sign-off <engine_signoff.rst>`_
 * `Top second pass: test mode, output stage and second whole run <top_second_pass.rst>`_
 * `Closure pass: grid, engine clock start, peak load and the whole runs <closure_pass.rst>`_
+* `Closure of the last classes and release 1.0 <release.rst>`_
 
 Pictures
 --------
@@ -630,11 +671,12 @@ To renew a picture, run its target and then the script, for example::
        overflow)
      - ``make top-picture`` at commit 6188a33, reduced
    * - ``top_final.png``
-     - Routed top after the ECO stage, layout H of commit 80b6e41
+     - Routed top after the ECO stage, layout J of commit 2cf446e, the
+       released layout
      - ``make top-picture``, reduced
    * - ``top_congestion.png``
-     - Global-route congestion map of the top, layout H of commit
-       80b6e41, 7 tracks over the 20% reserve, none beyond the real tracks
+     - Global-route congestion map of the top, layout J of commit
+       2cf446e, 28 tracks over the 20% reserve, none beyond the real tracks
      - ``make top-groute``, copied
    * - ``top_congestion_placed.png``
      - Congestion map of the top placement on the final engine views, with
