@@ -89,8 +89,8 @@ while its window fills), and both levels read its steady window.
      - 0.193%
    * - Top grid, bumps to engine pins
      - 2.0%
-     - 1.69%
-     - 1.44%
+     - 1.48%
+     - 1.65%
    * - Sum of both levels
      - 2.4%
      - engine and top added
@@ -352,17 +352,16 @@ Sign-off state
      - Setup at SS
      - Hold at FF
    * - Engine partition
-     - SIGNOFF PASS (28 checks)
+     - SIGNOFF PASS in the release run (29 checks)
      - +23.5 ps
      - +7.2 ps
    * - Top
-     - (layout H, SIGNOFF FAIL on electrical alone)
-     - +12.8 ps (every mode)
-     - +8.5 ps (worst of func, bist and shift at SS, TT and FF)
+     - SIGNOFF PASS in the release run (layout J)
+     - +13.0 ps (every mode)
+     - +6.2 ps (worst of func, bist and shift at SS, TT and FF)
 
-Flat timing across both levels misses by 0.2 ps in ``func`` and ``bist`` at
-SS and passes in every other mode and corner, so this miss stays open. The
-scan shift and BIST simulations pass on the final netlists. They are
+Flat timing across both levels passes in every mode and corner (func and
+bist +0.4 ps at SS, the least). The scan shift and BIST simulations pass on the final netlists. They are
 zero-delay runs on the kit's cell models, and their timing rests on the
 sign-off timing checks.
 

@@ -865,9 +865,9 @@ The engine's static drop on the peak run's activity is 0.175% on VDD and
 With the first M5 pitch of 4.32 um it read 0.425% and 0.449%. These figures
 are estimates, because the macros' power is only what their Liberty and the
 added 0.25 mW state. The top's drop on the same activity, with each engine at its own
-38.67 mW, is 1.69% on VDD and 1.44% on VSS against its 2.0% share (top
-whole run of layout H), so the levels add to 1.87% and 1.63% against
-2.4%. The first grid of the closure pass, with M6 straps every 10.8 um,
+38.67 mW, is 1.48% on VDD and 1.65% on VSS against its 2.0% share (top
+release run, layout J), so the levels add to 1.66% and 1.85% against
+2.4%. Layout H read 1.69% and 1.44% on the same grid. The first grid of the closure pass, with M6 straps every 10.8 um,
 1.6 um M8 and M9 straps and one fed M9 strap a bump, read 2.42% and
 3.58%.
 

@@ -624,6 +624,46 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - 41,933 cells
+   * - Top whole sign-off with --record, layout J (`release record <release.rst>`_)
+     - a0e0ef0, clean clone
+     - top
+     - FAIL on levels alone (no engine run in that build yet), 27 checks pass
+     - +13.0
+     - --
+     - +6.2
+     - --
+     - --
+     - 41,933 cells
+   * - Engine release run (`release record <release.rst>`_)
+     - a0e0ef0, clean clone
+     - engine
+     - signoff --release: SIGNOFF PASS, 29 checks
+     - +23.5
+     - --
+     - +7.2
+     - --
+     - --
+     - 35,650 cells
+   * - Top power and IR with --record (`release record <release.rst>`_)
+     - a0e0ef0, clean clone
+     - top
+     - signoff --only power,ir: PARTIAL, both pass; 341.6 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Top release run, release 1.0 (`release record <release.rst>`_)
+     - 9cc6e86
+     - top
+     - signoff --release: SIGNOFF PASS, 30 checks; ir 1.48% and 1.65%
+     - +13.0
+     - --
+     - +6.2
+     - --
+     - --
+     - 41,933 cells
 
 Records
 -------

@@ -6,7 +6,7 @@ the top (electrical and the own flat-timing check) and the release run.
 The engine is unchanged since its final layout (commit 06bd308).
 
 Layout I: engine input drivers at the spine's foot (commit f077689, first form)
---------------------------------------------------------------------------------
+-------------------------------------------------------------------------------
 
 Failing lines of the top's whole run on layout H (commit 80b6e41):
 
@@ -128,4 +128,79 @@ Weaknesses seen here:
 Release run
 -----------
 
-To be filled from the release run.
+Release 1.0 is commit 9cc6e86. Its runs, in order, all at eight pinned
+layout threads and with the sign-off command on every core:
+
+1. A clean clone of commit a0e0ef0 with an empty ``build/``: ``make
+   signoff SIGNOFF_FLAGS="--release --record"`` built both levels (engine
+   flow 4 minutes, top synthesis and flow about 25), but the command took
+   neither sign-off run (``SIGNOFF ERROR: CI and releases compare figures
+   with the record; write it in a run of your own``), and the own checks
+   then failed ``ir-sum`` for want of the whole runs' reports. The built
+   top is layout J file for file (``6_final.def``, ``7_eco.def`` and
+   ``7_eco.v`` equal the work tree's).
+2. ``signoff run signoff/jpe_top.toml --record`` on that build (82
+   minutes): 27 checks pass; levels failed, since that build had no run of
+   the engine's own yet, and power counted the top alone (32.3 mW).
+3. A second clone of a0e0ef0 whose ``build/`` is a link to the same build,
+   where the lock check compares the locked limits (in the first clone's
+   folder it had nothing to compare, N/A). ``make engine top``: every
+   stage up to date. ``signoff run signoff/jpe_engine.toml --release``
+   (18.6 minutes): SIGNOFF PASS, 29 checks, record included.
+4. ``signoff run signoff/jpe_top.toml --only power,ir --record``: power
+   341.6 mW at TT with each engine at the 38.67 mW of its own run; IR
+   passes. The record (``runs/signoff.csv``) was committed as 9cc6e86 with
+   the documents; a0e0ef0 to 9cc6e86 also brought the CI lanes and a
+   Makefile comment, none of them an input of a layout.
+5. At 9cc6e86 in the second clone, ``make engine top``: every stage up to
+   date. ``signoff run signoff/jpe_top.toml --release`` (66.8 minutes):
+   SIGNOFF PASS, 30 checks.
+6. ``make equiv own-checks`` (4.5 minutes): every equivalence proof and
+   every own check passes.
+7. ``make handoff`` on the same build (4.9 minutes): all 32 view checks
+   pass.
+
+These are the parts of ``make signoff`` with the release bars, run one by
+one because the command writes a record only in a run of its own.
+
+.. code-block:: text
+
+   SIGNOFF PASS jpe_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  electrical   19 of 19 items passed
+           slew/func/SS: 0 pins over; worst g_engine[7].u_engine/in_data[57] 0.2852 ns (at most 0.3198)
+   PASS  slack        66 of 66 items passed
+           setup/func/SS: 0.012987 ns (at least 0), u_collect.read_pointer[2]$_SDFFE_PP0P_/QN to u_row_pack.beat_data[159]$_DFFE_PP_/D
+           hold/func/FF: 0.006166 ns (at least 0), m_axis_tready to u_row_pack.read_select[3]$_SDFFE_PP0P_/D
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.4814 % (at most 2), 10.4 mV at hold16660 (289.197, 394.47)
+           drop/VSS 1.6514 % (at most 2), 11.6 mV at clkbuf_0_clk (238.14, 394.74)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 434 of the die's 2166 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS jpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks on the release build:
+
+.. code-block:: text
+
+   scan_shift_bad_top: zero-delay run with the kit's cell models, timing rests on the sign-off timing checks
+   scan_shift_bad_top: 7 files in build/checks/bad/scan_shift_bad_top.f
+   scan_shift_bad_top: simulation wall time 16 s, exit status 1
+   scan_shift_bad_top: PASS, the check failed as expected: scan_shift_top: failing chains 13
+   bist_bad_top: zero-delay run with the kit's cell models, timing rests on the sign-off timing checks
+   bist_bad_top: 9 files in build/checks/bad/bist_bad_top.f
+   bist_bad_top: simulation wall time 6 s, exit status 1
+   bist_bad_top: PASS, the check failed as expected: bist_top: failing macros engine 5 macro 6
+   flat_timing: PASS func_ss, setup 0.4 ps, hold 25.0 ps
+   flat-timing: PASS
+   design_figures: PASS cells of all levels      327133 = 8 x 35650 + 41933, +2.2% from 320,000; 8 engines would come nearest; 72 SRAMs
+   ir_sum: PASS VDD, top 1.481% + engine 0.175% = 1.657%, limit 2.4%
+   ir_sum: PASS VSS, top 1.651% + engine 0.193% = 1.845%, limit 2.4%
+   ir_sum: PASS
+   port-skew: PASS
+   own-checks: all passed
+
+The CI lanes were tried on a clean clone of a0e0ef0 with the new
+``ci.mk``: ``.ci/run`` passed in 5,267 s while step 2 used most of the
+machine (bench 1,270 s, top flow 1,696 s, the top's layout gates 3,248 s).
