@@ -15,6 +15,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Layout scripts are OpenROAD Tcl, one session a stage
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# Setup repair settings that the layout scripts take from a hook
+PNR_SETUP_REPAIR := tools/hooks/repair_setup.tcl
+
 # Simulator and equivalence check
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --threads $(THREADS)
