@@ -31,53 +31,78 @@ source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Start each engine's registers nearer the top registers' mean arrival.
-# The tree builder counts an engine's clock pin with an insertion delay
-# from its view, and flat timing of the routed layouts put the engines'
-# registers from 0 to 29 ps before the top's own. The view's latest
-# insertion (max_clock_tree_path) lies some 37 ps above the mean arrival
-# at the engine's registers. Port budgets follow the mean over both
-# levels, so buffers go ahead of each engine's clock pin until the pin's
-# arrival has risen by half that gap at the pin's slew, to within half a
-# buffer, which centres the range that flat timing found. Only the rise
-# counts, because placement estimates of the whole tree read 35 to 80 ps
-# away from the routed wires. A whole gap of delay put the engines 40 ps
-# after the top's registers.
+# Start each engine's registers at the top registers' mean arrival.
+# An engine's registers take the clock at its pin's arrival plus the
+# mean arrival inside the engine, which the view's clock file gives for
+# each slew at the pin. Where the tree builder leaves an engine's pin
+# differs from one layout to the next, so the two means are measured
+# here, at the slow corner on placement estimates, and a buffer goes
+# ahead of an engine's pin only where it brings the engine's registers
+# nearer the top's mean. On layout J, which had one buffer on each pin
+# by a fixed rule (half the gap between the view's latest insertion and
+# its mean), these estimates read the engines 31 ps after the top's
+# registers and the routed wires 29 ps after (flat timing's reference
+# lay 24 ps later than the top's), while both means read about 30 ps
+# above the routed ones. Layout K takes no buffer: the estimates put the
+# engines from 16 ps before to 7 ps after the top's mean, and flat
+# timing's reference lay 5 ps before the top's.
 set channel [open $::env(ENGINE_CLOCK)]
-set engine_gaps {}
+set engine_means {}
 foreach {key slew mean view count} [read $channel] {
-  lappend engine_gaps $slew [expr {$view - $mean}]
+  lappend engine_means $slew $mean
 }
 close $channel
-proc engine_gap {slew} {
-  lassign [lrange $::engine_gaps 0 3] slew0 gap0 slew1 gap1
-  foreach {next_slew next_gap} [lrange $::engine_gaps 4 end] {
+proc engine_mean {slew} {
+  lassign [lrange $::engine_means 0 3] slew0 mean0 slew1 mean1
+  foreach {next_slew next_mean} [lrange $::engine_means 4 end] {
     if {$slew <= $slew1} break
-    lassign [list $slew1 $gap1 $next_slew $next_gap] slew0 gap0 slew1 gap1
+    lassign [list $slew1 $mean1 $next_slew $next_mean] slew0 mean0 slew1 mean1
   }
-  expr {$gap0 + ($gap1 - $gap0) * ($slew - $slew0) / ($slew1 - $slew0)}
+  expr {$mean0 + ($mean1 - $mean0) * ($slew - $slew0) / ($slew1 - $slew0)}
 }
-proc pin_arrival {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc top_mean {} {
+  ::clock_arrival::mean [dict get [::clock_arrival::sinks clk] ss]
 }
 set engine_pins [lmap cell [get_cells *] {
   expr {[get_property $cell ref_name] eq "jpe_engine" ? [get_pins -of_objects $cell -filter "name == clk"] : [continue]}
 }]
 set engine_delay_cells 0
+set top [top_mean]
 foreach pin $engine_pins {
-  set start [pin_arrival $pin]
-  set target [expr {[engine_gap [get_property $pin slew_max_rise]] / 2.0}]
   set count 0
-  while {[pin_arrival $pin] - $start < $target - 9.0 && $count < 4} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-      -buffer_name engine_clock_delay -net_name engine_clock_delay
+  set engine [expr {[slow_arrival $pin] + [engine_mean [get_property $pin slew_max_rise]]}]
+  while {$engine < $top && $count < 4} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -buffer_name engine_clock_delay -net_name engine_clock_delay]
     detailed_placement
     estimate_parasitics -placement
+    set later [expr {[slow_arrival $pin] + [engine_mean [get_property $pin slew_max_rise]]}]
+    if {abs($later - $top) >= abs($engine - $top)} {
+      # The buffer overshoots: put the pin back on its leaf
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      set iterm [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] findITerm clk]
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      break
+    }
+    set engine $later
     incr count
   }
   incr engine_delay_cells $count
-  puts [format "cts: %s, %d delay buffers, %.1f ps later against a gap of %.1f ps" \
-    [get_full_name $pin] $count [expr {[pin_arrival $pin] - $start}] $target]
+  puts [format "cts: %s, %d delay buffers, engine registers at %.1f ps against the top's %.1f ps" \
+    [get_full_name $pin] $count $engine $top]
 }
 report_clock_skew > $out/5_cts_skew.txt
 report_clock_latency -include_internal_latency > $out/5_cts_latency.txt

@@ -30,15 +30,21 @@ estimate_parasitics -global_routing
 stage_summary $out 6_1_groute_first
 test_summary $out 6_1_groute_first
 
-# Repair hold on the routed wires, in both modes, then route the changed
-# nets again.
+# Repair setup and then hold on the routed wires, in both modes, then
+# route the changed nets again.
 # Slew, load and fanout were repaired at placement and setup after the
-# tree. Here a design repair also buffers every net into or over an engine
-# against crosstalk, which no limit asks for (10,000 buffers), and a setup
-# repair resizes the whole design and adds 9,500 buffers while it chases
-# the stream-out interface, which no repair closes (m_axis_tready has 390
-# ps outside and fans out to the whole output stage).
+# tree, on placement estimates. The global routes read setup 20 to 40 ps
+# worse than those estimates (layout J: -33.0 ps here against -0.0 ps
+# after the tree), on wide selects such as the output stage's phase and
+# the collect read pointers, and without a setup repair here the routed
+# top missed by 18 to 22 ps before the ECO stage. The repair changes a few
+# cells a step, each step timed (the tool's settings are in the setup
+# repair hook). A design repair is left out: it also buffers every net
+# into or over an engine against crosstalk, which no limit asks for
+# (10,000 buffers).
+source $::env(SETUP_REPAIR)
 set before [design_cells]
+repair_setup_global 0
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
 detailed_placement

@@ -110,9 +110,9 @@ top-cts: top-place
 
 top-groute: top-cts
 	@$(STAGE) top-groute $(TOP_BUILD) \
-	  "flow/top/groute.tcl flow/top/congestion.tcl flow/common/heat_map.py $(TOP_TIMING_INPUTS) $(TOP_BUILD)/5_cts.odb" \
+	  "flow/top/groute.tcl flow/top/congestion.tcl flow/common/heat_map.py $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(TOP_BUILD)/5_cts.odb" \
 	  "$(TOP_BUILD)/6_1_groute.odb $(TOP_BUILD)/jpe_top_congestion.png" -- \
-	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/groute.tcl
+	  env $(TOP_LAYOUT_ENV) SETUP_REPAIR=$(PNR_SETUP_REPAIR) $(PNR_RUN) flow/top/groute.tcl
 
 top-route: top-groute
 	@$(STAGE) top-route $(TOP_BUILD) \
@@ -148,15 +148,15 @@ top-flat-reference: top-final
 # sees the wires of the cells that the first one changed.
 top-eco: top-final top-flat-reference
 	@$(STAGE) top-eco-1 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
+	  "flow/top/eco.tcl $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
 	  "$(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" -- \
-	  env $(TOP_LAYOUT_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 FLAT_REFERENCE=$(FLAT_REFERENCE) \
+	  env $(TOP_LAYOUT_ENV) SETUP_REPAIR=$(PNR_SETUP_REPAIR) ECO_FROM=6_final ECO_TO=7_eco_1 FLAT_REFERENCE=$(FLAT_REFERENCE) \
 	  ECO_SPEF_SS=$(TOP_BUILD)/6_final.spef ECO_SPEF_FF=$(TOP_BUILD)/6_final.spef $(PNR_RUN) flow/top/eco.tcl
 	@$(STAGE) top-eco-2 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
+	  "flow/top/eco.tcl $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_ss.spef \
 	   $(TOP_BUILD)/7_eco_ff.spef $(TOP_BUILD)/7_eco_summary.txt" -- \
-	  env $(TOP_LAYOUT_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco FLAT_REFERENCE=$(FLAT_REFERENCE) \
+	  env $(TOP_LAYOUT_ENV) SETUP_REPAIR=$(PNR_SETUP_REPAIR) ECO_FROM=7_eco_1 ECO_TO=7_eco FLAT_REFERENCE=$(FLAT_REFERENCE) \
 	  ECO_SPEF_SS=$(TOP_BUILD)/7_eco_1_ss.spef ECO_SPEF_FF=$(TOP_BUILD)/7_eco_1_ff.spef $(PNR_RUN) flow/top/eco.tcl
 	@$(STAGE) top-eco-gds $(TOP_BUILD) \
 	  "flow/common/gds.py $(TOP_BUILD)/7_eco.def $(ENGINE_GDS) $(ENGINE_VIEW_LEF)" \
