@@ -139,10 +139,12 @@ period.
 
 When ``test_mode`` is 1, clock multiplexers put ``scan_clk`` on the core and
 fabric trees, and a delay chain on the fabric multiplexer's ``scan_clk``
-input balances the two trees in the shift mode. Each engine's clock pin is
-driven through one buffer after the top's tree, so that the engines'
-registers meet the top's mean clock arrival. The stream port registers are
-within 5% of the core period (35.7 ps) of that mean arrival at SS and FF.
+input balances the two trees in the shift mode. The top's clock tree stage
+measures the mean clock arrival of the engines' registers against that of
+the top's own and puts a buffer ahead of an engine's clock pin only where
+that brings the two nearer: release 1.0 (layout J) has one buffer on each
+pin, and layout K none. The stream port registers are within 5% of the
+core period (35.7 ps) of the mean arrival at SS and FF.
 
 
 Resets

@@ -393,6 +393,56 @@ and sign-off runs, each group in the order in which its runs were made.
      - 28
      - 0
      - 41,933 cells
+   * - Top layout K1, engine clock start measured, first form (`top setup closure <top_setup_closure.rst>`_)
+     - fa3ff7a (first form), work tree
+     - top
+     - routed, ECO (-18.0 ps before it)
+     - +10.5
+     - 0.0
+     - +7.3
+     - --
+     - 0
+     - --
+   * - Top layout K, setup repaired on the global routes (`top setup closure <top_setup_closure.rst>`_)
+     - fa3ff7a
+     - top
+     - routed, ECO (+13.7 ps before it)
+     - +13.7
+     - 0.0
+     - +9.3
+     - 16
+     - 0
+     - 41,735 cells
+   * - Top probe, placement density 0.56, not committed (`top setup closure <top_setup_closure.rst>`_)
+     - fa3ff7a, scratch copy
+     - top
+     - routed, ECO (-0.0 ps before it)
+     - -0.0
+     - 0.0
+     - +8.8
+     - 32
+     - 0
+     - 43,511 cells
+   * - Top layout J's routed database, the new ECO stage, one round (`top setup closure <top_setup_closure.rst>`_)
+     - fa3ff7a scripts
+     - top
+     - ECO trial, not kept
+     - -13.0
+     - -20.6
+     - +9.2
+     - --
+     - 0
+     - --
+   * - Top layout J's routed database, the router's own routed repair (`top setup closure <top_setup_closure.rst>`_)
+     - work tree
+     - top
+     - repair trial, not kept (1,522 crosstalk buffers)
+     - -6.8
+     - -58.5
+     - +9.3
+     - --
+     - --
+     - 43,469 cells
    * - Engine early check
      - 604d564
      - engine
@@ -664,6 +714,26 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - 41,933 cells
+   * - Top electrical and slack, layout K (`top setup closure <top_setup_closure.rst>`_)
+     - fa3ff7a
+     - top
+     - sign-off --only slack,electrical: both pass, worst slew 0.3165 ns against 0.3199 ns
+     - +18.4
+     - --
+     - +8.4
+     - --
+     - --
+     - 41,735 cells
+   * - Top whole sign-off with --record, layout K (`top setup closure <top_setup_closure.rst>`_)
+     - fa3ff7a
+     - top
+     - SIGNOFF PASS, 29 checks; ir 1.50% and 1.68%; 341.5 mW
+     - +18.4
+     - --
+     - +8.4
+     - --
+     - --
+     - 41,735 cells
 
 Records
 -------
@@ -680,6 +750,7 @@ Records
 * `Top second pass: test mode, output stage and second whole run <top_second_pass.rst>`_
 * `Closure pass: grid, engine clock start, peak load and the whole runs <closure_pass.rst>`_
 * `Closure of the last classes and release 1.0 <release.rst>`_
+* `Top setup before the ECO stage, layouts K1 and K <top_setup_closure.rst>`_
 
 Pictures
 --------
@@ -711,12 +782,12 @@ To renew a picture, run its target and then the script, for example::
        overflow)
      - ``make top-picture`` at commit 6188a33, reduced
    * - ``top_final.png``
-     - Routed top after the ECO stage, layout J of commit 2cf446e, the
-       released layout
+     - Routed top after the ECO stage, layout K of commit fa3ff7a (release
+       1.0 has layout J in its own commit)
      - ``make top-picture``, reduced
    * - ``top_congestion.png``
-     - Global-route congestion map of the top, layout J of commit
-       2cf446e, 28 tracks over the 20% reserve, none beyond the real tracks
+     - Global-route congestion map of the top, layout K of commit
+       fa3ff7a, 16 tracks over the 20% reserve, none beyond the real tracks
      - ``make top-groute``, copied
    * - ``top_congestion_placed.png``
      - Congestion map of the top placement on the final engine views, with
