@@ -1,30 +1,23 @@
-# Scan flop swap
+# Scan insertion
 
-# Swap each DFFHQN for the SDFH of the same drive and flavour
-# The two cells differ in their pins, so each flop is rebuilt as a new
-# instance under its own name, and its scan enable joins the scan_en port.
-# Scan inputs stay open until the chains are stitched by place. Registers
-# with no scan twin are left in scan_kept for the caller to judge.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
-if {$scan_enable eq "NULL"} {
-  error "scan: no scan_en net"
-}
-set scan_swapped 0
-set scan_kept {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
+# Return the SDFH twin of a DFFHQN master name, of the same drive and
+# flavour, or an empty string for a register without one
+proc scan_twin {master} {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> drive flavour]} {
-    if {[regexp {^(DFF|DHL|DLL)} $master]} {
-      lappend scan_kept "[$inst getName] ($master)"
-    }
-    continue
+    return ""
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
-  if {$scan_master eq "NULL"} {
+  set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+  if {$twin eq "NULL"} {
     error "scan: no SDFHx${drive}_ASAP7_75t_${flavour} in the kit"
   }
+  return $twin
+}
+
+# Swap a flop for its scan twin.
+# The two cells differ in their pins, so the flop is rebuilt as a new
+# instance under its own name, and its scan enable joins the scan enable
+# net. The scan input stays open until the chains are stitched by place.
+proc scan_swap {block inst twin scan_enable} {
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -34,14 +27,20 @@ foreach inst [$block getInsts] {
     }
   }
   odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  set scan_inst [odb::dbInst_create $block $twin $name]
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_enable
-  incr scan_swapped
 }
-puts "scan: swapped $scan_swapped flops, [llength $scan_kept] registers without a scan twin"
 
-# Join the supply pins of the new cells
-global_connect
+# Return the output net of a chain element, making one if it has none
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}

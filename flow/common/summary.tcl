@@ -13,15 +13,18 @@ proc design_cells {} {
   return $count
 }
 
-# Write the slack at both corners, the cell counts and the worst paths
-# Setup is read at the slow corner and hold at both. Extra figures come
-# as name and value pairs.
-proc stage_summary {out stage {extra {}}} {
+# Count the logic cells and their SLVT share, and sum the cell and macro
+# areas in um2. Counts leave out taps, fill and macros, and the cell area
+# leaves out fill and macros but takes the taps, whose area is also given
+# apart.
+proc cell_census {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set slvt 0
+  set taps 0
   set cell_area 0.0
+  set tap_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -35,6 +38,8 @@ proc stage_summary {out stage {extra {}}} {
     }
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} {
+      incr taps
+      set tap_area [expr {$tap_area + $area}]
       continue
     }
     incr cells
@@ -42,6 +47,17 @@ proc stage_summary {out stage {extra {}}} {
       incr slvt
     }
   }
+  dict create cells $cells slvt $slvt taps $taps cell_area $cell_area tap_area $tap_area macro_area $macro_area
+}
+
+# Write the slack at both corners, the cell counts and the worst paths
+# Setup is read at the slow corner and hold at both. Extra figures come
+# as name and value pairs.
+proc stage_summary {out stage {extra {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set census [cell_census]
+  dict with census {}
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 

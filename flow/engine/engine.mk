@@ -48,7 +48,7 @@ engine-synth:
 
 engine-floorplan: engine-synth
 	@$(STAGE) engine-floorplan $(ENGINE_BUILD) \
-	  "flow/engine/floorplan.tcl flow/common/timing.tcl flow/common/constraints.tcl $(ENGINE_NETLIST) $(ENGINE_SDC_ALL)" \
+	  "flow/engine/floorplan.tcl flow/common/timing.tcl flow/common/constraints.tcl flow/common/summary.tcl $(ENGINE_NETLIST) $(ENGINE_SDC_ALL)" \
 	  "$(ENGINE_BUILD)/1_floorplan.odb" -- \
 	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/floorplan.tcl
 
@@ -66,7 +66,7 @@ engine-scan: engine-grid
 
 engine-place: engine-scan
 	@$(STAGE) engine-place $(ENGINE_BUILD) \
-	  "flow/engine/place.tcl flow/engine/stitch.tcl flow/common/timing.tcl flow/common/constraints.tcl $(ENGINE_BUILD)/3_scan.odb $(ENGINE_SDC_ALL)" \
+	  "flow/engine/place.tcl flow/engine/stitch.tcl flow/common/scan_swap.tcl flow/common/timing.tcl flow/common/constraints.tcl flow/common/summary.tcl $(ENGINE_BUILD)/3_scan.odb $(ENGINE_SDC_ALL)" \
 	  "$(ENGINE_BUILD)/4_place.odb $(ENGINE_BUILD)/4_place.def" -- \
 	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/place.tcl
 
@@ -84,7 +84,7 @@ engine-groute: engine-cts
 
 engine-route: engine-groute
 	@$(STAGE) engine-route $(ENGINE_BUILD) \
-	  "flow/engine/route.tcl $(ENGINE_TIMING_SCRIPTS) $(ENGINE_BUILD)/6_groute.odb" \
+	  "flow/engine/route.tcl flow/common/router_report.tcl $(ENGINE_TIMING_SCRIPTS) $(ENGINE_BUILD)/6_groute.odb" \
 	  "$(ENGINE_BUILD)/7_route.odb" -- \
 	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/route.tcl
 

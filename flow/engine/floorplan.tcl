@@ -12,19 +12,12 @@ link_design jpe_engine
 source flow/common/constraints.tcl
 
 # Sum cell and macro area from the netlist
+source flow/common/summary.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+set census [cell_census]
+set cell_area [dict get $census cell_area]
+set macro_area [dict get $census macro_area]
 
 # Find the macros by master
 set db [ord::get_db]

@@ -7,19 +7,12 @@ source flow/common/constraints.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Set the target density from the area after the scan swap
+source flow/common/summary.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+set census [cell_census]
+set cell_area [dict get $census cell_area]
+set macro_area [dict get $census macro_area]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set free_share [expr {$cell_area / ($core_area - $macro_area)}]
@@ -48,27 +41,9 @@ set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 
 # Count cells, flavours and utilization
-set cells 0
-set slvt 0
-set taps 0
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set name [$master getName]
-  if {[string match TAPCELL* $name]} {
-    incr taps
-    continue
-  }
-  incr cells
-  if {[string match *_SL $name]} {
-    incr slvt
-  }
-}
-set utilization [expr {100 * ($placed_area + $macro_area) / $core_area}]
+set census [cell_census]
+dict with census {}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set summary [format "wns_ps %.1f\ntns_ps %.1f\ncells %d\ntaps %d\nslvt_cells %d\nslvt_pct %.1f\nutilization_pct %.1f\ncore_um2 %.1f\n" \
   $wns $tns $cells $taps $slvt [expr {100.0 * $slvt / $cells}] $utilization $core_area]
 puts "place: summary"

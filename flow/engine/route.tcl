@@ -17,16 +17,8 @@ detailed_route \
   -verbose 1
 
 # Count the violations that the router left
-set violations 0
-if {[file exists $out/7_route_drc.rpt]} {
-  set channel [open $out/7_route_drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $channel
-}
+source flow/common/router_report.tcl
+set violations [router_violations $out/7_route_drc.rpt]
 puts "route: $violations router violations"
 
 # Check antennas

@@ -4,6 +4,7 @@
 # The flops are ranked west to east and cut into four bands. In each band
 # the chain climbs north through its west half and returns south through
 # its east half, so that it starts and ends near the pins on the south edge.
+source flow/common/scan_swap.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,16 +20,6 @@ set flops [lsort -real -index 1 $flops]
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   error "stitch: only $flop_count scan flops"
-}
-
-proc net_of {block inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -50,7 +41,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
-    set previous [net_of $block $inst QN]
+    set previous [output_net $block $inst QN]
   }
 
   # Free scan_out from its tie cell

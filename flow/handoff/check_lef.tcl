@@ -1,6 +1,7 @@
 # Hand-off abstract check
 
 set name $::env(CHECK)
+source flow/handoff/ports.tcl
 set macro $::env(MACRO)
 
 # Read the abstract over the technology
@@ -14,12 +15,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set faults 0
 
 # Compare the signal pins with the netlist's ports
-set expected [dict create]
-set channel [open $::env(PORTS)]
-foreach line [split [string trim [read $channel]] \n] {
-  dict set expected [lindex $line 0] [lindex $line 1]
-}
-close $channel
+set expected [read_ports $::env(PORTS)]
 set found [dict create]
 set supply {}
 foreach mterm [$master getMTerms] {
@@ -29,21 +25,7 @@ foreach mterm [$master getMTerms] {
     dict set found [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
-dict for {port direction} $expected {
-  if {![dict exists $found $port]} {
-    puts "$name: port $port has no pin"
-    incr faults
-  } elseif {[dict get $found $port] ne $direction} {
-    puts "$name: pin $port is [dict get $found $port], the port is $direction"
-    incr faults
-  }
-}
-dict for {pin direction} $found {
-  if {![dict exists $expected $pin]} {
-    puts "$name: pin $pin is no port of the netlist"
-    incr faults
-  }
-}
+incr faults [compare_ports $name $expected $found]
 puts "$name: [dict size $found] signal pins against [dict size $expected] ports, [llength $supply] supply pins"
 
 # Take the outline from the layout's geometry, or the macro's size

@@ -1,6 +1,7 @@
 # Hand-off timing view check
 
 set name $::env(CHECK)
+source flow/handoff/ports.tcl
 set liberty $::env(LIBERTY)
 set cell_name $::env(CELL)
 
@@ -13,31 +14,12 @@ if {[llength $cells] != 1} {
 set faults 0
 
 # Compare the pins with the netlist's ports
-set expected [dict create]
-set channel [open $::env(PORTS)]
-foreach line [split [string trim [read $channel]] \n] {
-  dict set expected [lindex $line 0] [lindex $line 1]
-}
-close $channel
+set expected [read_ports $::env(PORTS)]
 set found [dict create]
 foreach pin [get_lib_pins -of_objects $cells] {
   dict set found [get_name $pin] [get_property $pin direction]
 }
-dict for {port direction} $expected {
-  if {![dict exists $found $port]} {
-    puts "$name: port $port has no pin"
-    incr faults
-  } elseif {[dict get $found $port] ne $direction} {
-    puts "$name: pin $port is [dict get $found $port], the port is $direction"
-    incr faults
-  }
-}
-dict for {pin direction} $found {
-  if {![dict exists $expected $pin]} {
-    puts "$name: pin $pin is no port of the netlist"
-    incr faults
-  }
-}
+incr faults [compare_ports $name $expected $found]
 puts "$name: [dict size $found] pins against [dict size $expected] ports"
 
 # Read a library's operating point and the mean first entry of its delay tables

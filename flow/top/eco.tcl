@@ -304,14 +304,8 @@ detailed_route \
   -verbose 1
 
 # Count the violations that the router left
-set violations 0
-set channel [open $out/${to}_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $channel
+source flow/common/router_report.tcl
+set violations [router_violations $out/${to}_drc.rpt]
 puts "eco: $violations router violations"
 set antennas [check_antennas -report_file $out/${to}_antenna.rpt]
 puts "eco: $antennas antenna violations"
@@ -328,38 +322,9 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_AS
   $out/$to.v
 puts "eco: wrote $out/$to.odb, $out/$to.def and $out/$to.v"
 
-# Measure the scan chains' wire against all signal wire, as the final
-# stage does
-proc scan_load {iterm} {
-  set pin [[$iterm getMTerm] getName]
-  expr {$pin eq "SI" || [string match scan_in* $pin] || [string match DLL* [[[$iterm getInst] getMaster] getName]]}
-}
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set scan_wire 0
-set all_wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  set length [[$net getWire] getLength]
-  incr all_wire $length
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set scan_loads [lmap iterm $loads {expr {[scan_load $iterm] ? $iterm : [continue]}}]
-  if {[llength $scan_loads] == 0} continue
-  if {[llength $scan_loads] == [llength $loads] && [llength [$net getBTerms]] + [llength $loads] <= 2} {
-    incr scan_wire $length
-    continue
-  }
-  set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-  if {[llength $driver] != 1} continue
-  lassign [pin_centre [lindex $driver 0]] x0 y0
-  foreach iterm $scan_loads {
-    lassign [pin_centre $iterm] x1 y1
-    incr scan_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-}
-set scan_share [expr {100.0 * $scan_wire / $all_wire}]
+# Measure the scan chains' wire against all signal wire
+source flow/common/scan_wire.tcl
+set scan_share [lindex [scan_wire_share $block] 2]
 
 # Put the port budgets back
 set_budgets 0.0 0.0

@@ -8,6 +8,7 @@ source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/common/summary.tcl
 source flow/common/scan_trace.tcl
+source flow/common/scan_wire.tcl
 source flow/top/test_mode.tcl
 
 # Fill every gap in the rows.
@@ -31,41 +32,9 @@ set lengths [scan_write_chains $block $out/jpe_top_scan_chains.txt [scan_read_le
   "Scan chains of jpe_top, written by flow/top/final.tcl from the final database"]
 puts "final: chain lengths [lsort -integer -unique $lengths]"
 
-# Measure the wire of the scan chains against all signal wire.
-# A net that serves the chains alone counts whole. Where a flop's output
-# also feeds logic, the hop to the next scan input counts as the distance
-# between the two pins.
-proc scan_load {iterm} {
-  set pin [[$iterm getMTerm] getName]
-  expr {$pin eq "SI" || [string match scan_in* $pin] || [string match DLL* [[[$iterm getInst] getMaster] getName]]}
-}
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set scan_wire 0
-set all_wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  set length [[$net getWire] getLength]
-  incr all_wire $length
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set scan_loads [lmap iterm $loads {expr {[scan_load $iterm] ? $iterm : [continue]}}]
-  if {[llength $scan_loads] == 0} continue
-  if {[llength $scan_loads] == [llength $loads] && [llength [$net getBTerms]] + [llength $loads] <= 2} {
-    incr scan_wire $length
-    continue
-  }
-  set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-  if {[llength $driver] != 1} continue
-  lassign [pin_centre [lindex $driver 0]] x0 y0
-  foreach iterm $scan_loads {
-    lassign [pin_centre $iterm] x1 y1
-    incr scan_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-}
+# Measure the wire of the scan chains against all signal wire
+lassign [scan_wire_share $block] scan_wire all_wire scan_share
 set dbu [$block getDbUnitsPerMicron]
-set scan_share [expr {100.0 * $scan_wire / $all_wire}]
 puts [format "final: scan stitching %.0f um of %.0f um signal wire, %.2f%%" \
   [expr {$scan_wire / double($dbu)}] [expr {$all_wire / double($dbu)}] $scan_share]
 

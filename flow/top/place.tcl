@@ -4,6 +4,7 @@ set out $::env(OUT)
 read_db $out/3_scan.odb
 source flow/common/timing.tcl
 source flow/common/constraints.tcl
+source flow/common/summary.tcl
 
 # Keep the clock multiplexers as synthesis left them.
 # Repair once cloned the fabric multiplexer, and the clone carried most of
@@ -390,24 +391,11 @@ foreach this $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
 set outline_area [expr {abs($outline_area) / $dbu / $dbu}]
 
 # Count top cells, flavours, engines and rows
-set cells 0
-set slvt 0
-set cell_area 0.0
-set engine_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set engine_area [expr {$engine_area + $area}]
-    continue
-  }
-  if {[string match TAPCELL* [$master getName]]} continue
-  set cell_area [expr {$cell_area + $area}]
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
+set census [cell_census]
+set cells [dict get $census cells]
+set slvt [dict get $census slvt]
+set cell_area [expr {[dict get $census cell_area] - [dict get $census tap_area]}]
+set engine_area [dict get $census macro_area]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -28,14 +28,8 @@ detailed_route \
   -verbose 1
 
 # Count the violations that the router left
-set violations 0
-set channel [open $out/6_2_route_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $channel
+source flow/common/router_report.tcl
+set violations [router_violations $out/6_2_route_drc.rpt]
 puts "route: $violations router violations"
 
 # Check antennas

@@ -3,8 +3,8 @@
 set out $::env(OUT)
 read_db $out/3_grid.odb
 source flow/top/clock_domain.tcl
+source flow/common/scan_swap.tcl
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
@@ -21,30 +21,12 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|DHL|DLL)} $master]} continue
   set domain [clock_domain $inst]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> drive flavour] || $domain ni {core fabric}} {
+  set twin [scan_twin $master]
+  if {$twin eq "" || $domain ni {core fabric}} {
     dict incr kept "$domain $master"
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
-  if {$scan_master eq "NULL"} {
-    error "scan: no SDFHx${drive}_ASAP7_75t_${flavour} in the kit"
-  }
-
-  # Rebuild the flop under its own name, with SE on scan_en and SI open
-  set name [$inst getName]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend connections [[$iterm getMTerm] getName] $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $block $scan_master $name]
-  foreach {pin net} $connections {
-    [$scan_inst findITerm $pin] connect $net
-  }
-  [$scan_inst findITerm SE] connect $scan_enable
+  scan_swap $block $inst $twin $scan_enable
   dict incr swapped $domain
 }
 global_connect

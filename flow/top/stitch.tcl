@@ -6,6 +6,7 @@
 # same flop count to within one or two.
 source flow/top/clock_domain.tcl
 source flow/common/scan_trace.tcl
+source flow/common/scan_swap.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -144,17 +145,6 @@ proc path_to {units point} {
     set y [lindex $unit 2]
   }
   lreverse $path
-}
-
-# Return the output net of a chain element, making one if it has none
-proc output_net {block inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
 }
 
 # Add a lockup latch clocked by the tree of the flop before it

@@ -84,13 +84,13 @@ top-grid: top-pins
 
 top-scan: top-grid
 	@$(STAGE) top-scan $(TOP_BUILD) \
-	  "flow/top/scan.tcl flow/top/clock_domain.tcl $(TOP_BUILD)/3_grid.odb" \
+	  "flow/top/scan.tcl flow/top/clock_domain.tcl flow/common/scan_swap.tcl $(TOP_BUILD)/3_grid.odb" \
 	  "$(TOP_BUILD)/3_scan.odb" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/scan.tcl
 
 top-place: top-scan
 	@$(STAGE) top-place $(TOP_BUILD) \
-	  "flow/top/place.tcl flow/top/stitch.tcl flow/top/clock_domain.tcl flow/common/scan_trace.tcl \
+	  "flow/top/place.tcl flow/top/stitch.tcl flow/top/clock_domain.tcl flow/common/scan_trace.tcl flow/common/scan_swap.tcl \
 	   $(TOP_TIMING_INPUTS) $(ENGINE_CHAINS) $(TOP_BUILD)/3_scan.odb" \
 	  "$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/jpe_top_scan_chains.txt" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/place.tcl
@@ -116,13 +116,13 @@ top-groute: top-cts
 
 top-route: top-groute
 	@$(STAGE) top-route $(TOP_BUILD) \
-	  "flow/top/route.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_1_groute.odb" \
+	  "flow/top/route.tcl flow/common/router_report.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_1_groute.odb" \
 	  "$(TOP_BUILD)/6_2_route.odb" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/route.tcl
 
 top-final: top-route engine-gds
 	@$(STAGE) top-final $(TOP_BUILD) \
-	  "flow/top/final.tcl flow/common/scan_trace.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_2_route.odb" \
+	  "flow/top/final.tcl flow/common/scan_trace.tcl flow/common/scan_wire.tcl $(TOP_TIMING_INPUTS) $(TOP_BUILD)/6_2_route.odb" \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/final.tcl
 	@$(STAGE) top-gds $(TOP_BUILD) \
@@ -148,12 +148,12 @@ top-flat-reference: top-final
 # sees the wires of the cells that the first one changed.
 top-eco: top-final top-flat-reference
 	@$(STAGE) top-eco-1 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
+	  "flow/top/eco.tcl flow/common/scan_wire.tcl flow/common/router_report.tcl $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef" \
 	  "$(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" -- \
 	  env $(TOP_LAYOUT_ENV) SETUP_REPAIR=$(PNR_SETUP_REPAIR) ECO_FROM=6_final ECO_TO=7_eco_1 FLAT_REFERENCE=$(FLAT_REFERENCE) \
 	  ECO_SPEF_SS=$(TOP_BUILD)/6_final.spef ECO_SPEF_FF=$(TOP_BUILD)/6_final.spef $(PNR_RUN) flow/top/eco.tcl
 	@$(STAGE) top-eco-2 $(TOP_BUILD) \
-	  "flow/top/eco.tcl $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
+	  "flow/top/eco.tcl flow/common/scan_wire.tcl flow/common/router_report.tcl $(PNR_SETUP_REPAIR) $(TOP_TIMING_INPUTS) $(FLAT_REFERENCE) $(TOP_BUILD)/7_eco_1.odb $(TOP_BUILD)/7_eco_1_ss.spef $(TOP_BUILD)/7_eco_1_ff.spef" \
 	  "$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_ss.spef \
 	   $(TOP_BUILD)/7_eco_ff.spef $(TOP_BUILD)/7_eco_summary.txt" -- \
 	  env $(TOP_LAYOUT_ENV) SETUP_REPAIR=$(PNR_SETUP_REPAIR) ECO_FROM=7_eco_1 ECO_TO=7_eco FLAT_REFERENCE=$(FLAT_REFERENCE) \
