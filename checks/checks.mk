@@ -8,10 +8,11 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(
 include tools/sim.mk
 
 CHECKS := build/checks
-CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad flat-timing design-figures ir-sum port-skew
+CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad flat-timing design-figures ir-sum port-skew \
+  engine-input-slew
 CHECK_CI_TARGETS := design-figures reset-xprop-rtl
 
-.PHONY: own-checks own-checks-ci own-checks-verilator check-bad-inputs $(CHECK_TARGETS) \
+.PHONY: own-checks own-checks-ci own-checks-verilator check-bad-inputs $(CHECK_TARGETS) engine-input-slew-bad \
   reset-xprop-rtl reset-xprop-netlist scan-shift-engine scan-shift-top bist-engine bist-top check-force
 
 # Run every check, then fail if any failed
@@ -382,6 +383,41 @@ CHECK_IR_REPORTS ?= build/signoff/jpe_top/report.json build/signoff/jpe_engine/r
 
 ir-sum:
 	tclsh checks/ir_sum.tcl $(CHECK_IR_REPORTS)
+
+# Hold every engine input's slew at each corner a tenth under its limit,
+# on the top's final layout with sign-off's extracted wires. The top
+# feeds the outer south-row engines over a middle-row engine, where no
+# buffer can stand. Run after the top's whole sign-off run, or name
+# another run's folder:
+#   make engine-input-slew CHECK_SIGNOFF_TOP=build/so_slew
+CHECK_SIGNOFF_TOP ?= build/signoff/jpe_top
+CHECK_SLEW_SHARE ?= 0.9
+check_slew_libs_SS = $(LIBS_SS) $(ENGINE_VIEW_SS)
+check_slew_libs_TT = $(ENGINE_LIBS_TT) $(ENGINE_VIEW_TT)
+check_slew_libs_FF = $(LIBS_FF) $(ENGINE_VIEW_FF)
+check_slew_view_SS = $(ENGINE_VIEW_SS)
+check_slew_view_TT = $(ENGINE_VIEW_TT)
+check_slew_view_FF = $(ENGINE_VIEW_FF)
+
+engine-input-slew:
+	@mkdir -p $(CHECKS)/engine_input_slew
+	@failed=""; \
+	$(foreach corner,SS TT FF, \
+	  log=$(CHECKS)/engine_input_slew/$(corner).log; \
+	  env CORNER=$(corner) SHARE=$(CHECK_SLEW_SHARE) DEF=$(TOP_BUILD)/7_eco.def SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/$(corner).spef \
+	    VIEW=$(check_slew_view_$(corner)) LIBS="$(check_slew_libs_$(corner))" LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" \
+	    SDC=constraints/top/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(CHECK_PNR_RUN) checks/engine_input_slew.tcl > $$log 2>&1 || failed="$$failed $(corner)"; \
+	  grep -E '^engine_input_slew|rror' $$log;) \
+	if [ -n "$$failed" ]; then echo "engine-input-slew: FAIL:$$failed"; exit 1; fi
+
+# Show that the slew check fails where the bar lies under the slews
+engine-input-slew-bad:
+	@if $(CHECK_MAKE) engine-input-slew CHECK_SLEW_SHARE=0.5 CHECKS=$(CHECKS)/bad; then \
+	  echo "engine-input-slew-bad: the check passed at half the limit"; exit 1; \
+	else \
+	  echo "engine-input-slew-bad: the check fails at half the limit, as it must"; \
+	fi
 
 # Write every deliberately bad input under build/checks/bad
 check-bad-inputs:

@@ -15,6 +15,27 @@ set_wire_rc -clock -layer M5
 # Keep a fifth of each layer for the detailed router
 set_global_routing_layer_adjustment M2-M7 0.2
 
+# Space the held engine inputs on M7.
+# Each held input net of the outer south-row engines runs 186 um over a
+# middle-row engine, where no buffer can stand. Beside neighbours at the
+# least spacing, coupling was 44.0 of the 54.2 fF of engine 7's in_last
+# in sign-off's extraction, and its slew 0.3165 ns against 0.3199 ns
+# (layout K). Three times the spacing (0.096 um, two tracks a net) cuts
+# the coupling to about a third.
+create_ndr -name held_input -spacing {M7 0.096}
+set held_inputs 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "jpe_engine"} {
+      assign_ndr -ndr held_input -net [$net getName]
+      incr held_inputs
+      break
+    }
+  }
+}
+puts "groute: $held_inputs held engine inputs spaced on M7"
+
 # Route on the gcell grid.
 # Overflow is accepted here only so that the map shows where it lies.
 # The stage fails where a gcell edge needs more than its real tracks. A
