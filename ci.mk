@@ -5,9 +5,14 @@ RTL_ALL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 SIGNOFF := signoff
 CI_BUILD := build/ci
 CI_CASES := workload random directed_keys directed_offsets directed_stream limits peak
-CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
+# The bench and its coverage run here; its mutants run in each level's
+# whole sign-off run (make signoff), where they took 20 minutes.
+CI_SOURCE_CHECKS := lock,design,bench,coverage
 
-CI_LAYOUT_CHECKS := constrained,exceptions,macros,grid,routing,slack
+# Unconstrained endpoints and constraints that match nothing are judged by
+# the early runs on the final layouts. The routed runs' own audit of them
+# reads the extracted wires and took 43 minutes on the top.
+CI_LAYOUT_CHECKS := macros,grid,routing,slack
 
 # Cores for each sign-off run; left empty, the command takes every core
 CI_SIGNOFF_CORES ?=
@@ -41,14 +46,16 @@ model-check:
 bench:
 	$(SIGNOFF) run signoff/jpe_top.toml --only $(CI_SOURCE_CHECKS) $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/bench
 
-# Hold each level's constraints to its limits on the placed design
+# Hold each level's constraints to its limits on its final layout, with
+# ideal clocks and no parasitics: unconstrained endpoints, constraints that
+# match nothing, exceptions and taps
 early: early-engine early-top
 
 early-engine:
-	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_BUILD)/4_place.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_engine
+	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_BUILD)/8_final.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_engine
 
 early-top:
-	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_BUILD)/4_place.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_top
+	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_BUILD)/7_eco.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_top
 
 # Hold the placed design to the floorplan and scan targets
 check-targets: top-check
@@ -56,10 +63,10 @@ check-targets: top-check
 # Build both levels as far as the flow goes
 flow-ci: engine top
 
-# Hold each routed level to the sign-off command's checks of unconstrained
-# endpoints, constraints that match nothing, macros, supply connections,
-# unrouted or shorted nets and slack. A miss that signoff/pending lists
-# leaves the run open, which passes here; any other fails it.
+# Hold each routed level to the sign-off command's checks of macros,
+# supply connections, unrouted or shorted nets and slack. A miss that
+# signoff/pending lists leaves the run open, which passes here; any other
+# fails it.
 layout-gates: layout-gates-engine layout-gates-top
 
 layout-gates-engine:
@@ -96,10 +103,8 @@ equiv-ci:
 # flow is built already, and the check's make must not write where
 # another lane works.
 ifndef CI_LANE
-early-engine: engine-place
-early-top: top-place
-router-gates-engine layout-gates-engine: engine
-router-gates-top layout-gates-top equiv-ci own-checks-ci: flow-ci
+router-gates-engine layout-gates-engine early-engine: engine
+router-gates-top layout-gates-top early-top equiv-ci own-checks-ci: flow-ci
 endif
 
 model-check: | $(CI_BUILD)
@@ -108,16 +113,12 @@ $(CI_BUILD):
 
 # CI lanes
 # The flow lane holds the layout runs' pinned threads, and the check lane
-# takes the rest of the cores. The bench runs in the check lane ahead of
-# the level checks, and gets a lane of its own only where that still
-# leaves it seven cores, because the mutant check slows down sharply on
-# fewer. Where the check lane would get fewer than the four threads of
-# the equivalence check and the own checks, every part runs in turn.
+# takes the rest of the cores, with the bench ahead of the level checks.
+# Where the check lane would get fewer than the four threads of the
+# equivalence check and the own checks, every part runs in turn.
 CI_CORES ?= $(shell nproc)
 CI_FLOW_WIDTH := $(THREADS)
-CI_CHECK_WIDTH := 4
-CI_BENCH_WIDTH := 7
-CI_SPARE := $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_WIDTH) - $(CI_CHECK_WIDTH) )))
+CI_CHECK_WIDTH := $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_WIDTH) )))
 
 CI_SOURCE_PARTS := ci-lint ci-model-check
 CI_FLOW_PARTS := ci-engine-flow ci-top-place ci-check-targets ci-top-flow ci-router-gates-top ci-layout-gates-top
@@ -131,15 +132,8 @@ ci_chain = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ci
 # Chain a lane and give its parts the lane's width: $(call ci_lane,PARTS,WIDTH)
 ci_lane = $(call ci_chain,$(1))$(foreach part,$(1),$(eval $(part): private CI_WIDTH := $(2)))
 
-ifeq ($(shell [ $(CI_SPARE) -ge $(CI_BENCH_WIDTH) ] && echo yes),yes)
-CI_LANES := 3
-$(call ci_lane,$(CI_FLOW_PARTS),$(CI_FLOW_WIDTH))
-$(call ci_lane,$(CI_SOURCE_PARTS) $(CI_CHECK_PARTS),$(CI_CHECK_WIDTH))
-$(call ci_lane,ci-bench,$(CI_SPARE))
-CI_PLAN := three lanes, flow $(CI_FLOW_WIDTH) threads, checks $(CI_CHECK_WIDTH) and bench $(CI_SPARE)
-else ifeq ($(shell [ $(CI_SPARE) -ge 0 ] && echo yes),yes)
+ifeq ($(shell [ $(CI_CHECK_WIDTH) -ge 4 ] && echo yes),yes)
 CI_LANES := 2
-CI_CHECK_WIDTH := $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_WIDTH) )))
 $(call ci_lane,$(CI_FLOW_PARTS),$(CI_FLOW_WIDTH))
 $(call ci_lane,$(CI_SOURCE_PARTS) ci-bench $(CI_CHECK_PARTS),$(CI_CHECK_WIDTH))
 CI_PLAN := two lanes, flow $(CI_FLOW_WIDTH) threads and checks $(CI_CHECK_WIDTH)
@@ -200,7 +194,7 @@ ci-early-engine: ci-engine-flow
 ci-layout-gates-engine: ci-engine-flow
 	$(call ci_run,layout-gates-engine)
 
-ci-early-top: ci-top-place
+ci-early-top: ci-top-flow
 	$(call ci_run,early-top)
 
 ci-router-gates-top: ci-top-flow
