@@ -315,7 +315,7 @@ dict for {inst drivers} $held_drivers {
 }
 
 # Place the cells in the spines
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Free the datapath for legalization and repair
 foreach inst $datapath {
@@ -327,6 +327,60 @@ foreach inst $datapath {
 unset_dont_touch [get_nets $held_nets]
 source flow/top/stitch.tcl
 set_dont_touch [get_nets $held_nets]
+
+# Lead each scan crossing into a south-row engine down a channel.
+# A chain into a south-row engine whose last top flop stands in the
+# horizontal spine has its lockup latch beside the engine's pin, 186 um
+# below across a middle-row engine. Left to repair, that net was buffered
+# down the nearest channel at places that moved with each placement, and
+# its setup slack in the functional mode went from 27 ps at a placement
+# density of 0.55 to 0.0 ps at 0.56, where the latch borrowed time. The
+# latch opens half a period after the flop launches, and its leaf of the
+# tree comes 65 ps before the flop's. Three strong buffers now stand in
+# the channel, at the spine's foot, halfway down and in the row channel,
+# 88 um apart, with a fourth beside the flop, and all keep their places
+# and nets.
+set channel_x {}
+foreach left [lrange $column_x 0 end-1] right [lrange $column_x 1 end] {
+  lappend channel_x [expr {($left + $engine_width + $right) / 2.0}]
+}
+set crossing_top [expr {[lindex $row_y 1] + $engine_height + 1.0}]
+set crossing_bottom [expr {[lindex $row_y 1] - 2.5}]
+set crossing_cells {}
+set crossing_nets {}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_engine_* [$inst getName]]} continue
+  set latch_y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  set driver_y [expr {[lindex [[$driver getInst] getLocation] 1] / double($dbu)}]
+  if {$latch_y > [lindex $row_y 1] || $driver_y < $crossing_top - 1.0} continue
+  set latch_x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+  set x [lindex $channel_x 0]
+  foreach candidate $channel_x {
+    if {abs($candidate - $latch_x) < abs($x - $latch_x)} {
+      set x $candidate
+    }
+  }
+  lassign [[$driver getInst] getLocation] flop_x flop_y
+  set places [list [list $x $crossing_bottom BUFx12f_ASAP7_75t_L] \
+    [list $x [expr {($crossing_bottom + $crossing_top) / 2.0}] BUFx12f_ASAP7_75t_L] \
+    [list $x $crossing_top BUFx12f_ASAP7_75t_L] \
+    [list [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}] BUFx6f_ASAP7_75t_L]]
+  set load [get_pins [$inst getName]/D]
+  foreach place $places {
+    lassign $place buffer_x buffer_y master
+    set buffer [insert_buffer -buffer_cell $master -load_pins $load -location [list $buffer_x $buffer_y] \
+      -buffer_name scan_crossing -net_name scan_crossing]
+    lappend crossing_cells $buffer
+    lappend crossing_nets [get_full_name [get_nets -of_objects $load]]
+    set load [get_pins [get_full_name $buffer]/A]
+  }
+}
+if {[llength $crossing_cells]} {
+  set_dont_touch [get_cells $crossing_cells]
+  set_dont_touch [get_nets $crossing_nets]
+}
+puts "place: [llength $crossing_cells] buffers lead [expr {[llength $crossing_cells] / 4}] scan crossings down the channels"
 
 # Put each engine's first credit flop in the channel beside its in_credit pin
 set credit_flops {}

@@ -36,6 +36,9 @@ TOP_LAYOUT_ENV := OUT=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) DONT_US
   LIBS_SS="$(LIBS_SS) $(ENGINE_VIEW_SS)" LIBS_FF="$(LIBS_FF) $(ENGINE_VIEW_FF)" ENGINE_CHAINS=$(ENGINE_CHAINS) \
   ENGINE_CLOCK=$(ENGINE_CLOCK) TEST_SDC=constraints/top/shift.sdc
 
+# Target density of global placement
+TOP_PLACE_DENSITY ?= 0.55
+
 # Inputs that every timed stage reads
 TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/constraints.tcl \
   flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
@@ -93,7 +96,7 @@ top-place: top-scan
 	  "flow/top/place.tcl flow/top/stitch.tcl flow/top/clock_domain.tcl flow/common/scan_trace.tcl flow/common/scan_swap.tcl \
 	   $(TOP_TIMING_INPUTS) $(ENGINE_CHAINS) $(TOP_BUILD)/3_scan.odb" \
 	  "$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/jpe_top_scan_chains.txt" -- \
-	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/place.tcl
+	  env $(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(PNR_RUN) flow/top/place.tcl
 
 # Judge the placement's routability with a global route and its map
 top-route-estimate: top-place
