@@ -179,6 +179,40 @@ proc legalize {} {
   }
 }
 
+# Delay the clock of each held scan crossing's lockup latch.
+# The latch beside a south-row engine's pin takes an earlier leaf than the
+# flop in the horizontal spine that feeds it across a middle-row engine,
+# and the crossing must reach the latch before it opens half a period
+# after the flop launches. At a placement density of 0.56 the crossing
+# met by 4.0 ps on the extracted wires, at 0.55 by 56.5 ps. Each BUFx2 on
+# the latch's clock pin gives the crossing about 25 ps and takes as much
+# from the latch's own path into the engine. Enough go in to bring the
+# crossing to 30 ps, as long as the latch's path keeps 30 ps. A latch that
+# borrows time reads 0 ps here. The second round sees the first round's
+# buffers on its extracted wires.
+proc slow_slack {pin} {
+  with_output_to_variable text {report_checks -through $pin -scene ss -path_delay max -format end}
+  if {![regexp {([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "eco: no setup path through [get_full_name $pin]"
+  }
+  return $slack
+}
+set latch_cells 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_engine_* [$inst getName]]} continue
+  if {![[[$inst findITerm D] getNet] isDoNotTouch]} continue
+  set crossing [slow_slack [get_pins [$inst getName]/D]]
+  set onward [slow_slack [get_pins [$inst getName]/Q]]
+  set count [expr {max(0, min(3, int(ceil((30.0 - $crossing) / 25.0)), int(floor(($onward - 30.0) / 25.0))))}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+      -buffer_name latch_clock_delay -net_name latch_clock_delay
+  }
+  incr latch_cells $count
+  puts [format "eco: %s, crossing %.1f ps, onward %.1f ps, %d clock delay buffers" [$inst getName] $crossing $onward $count]
+}
+legalize
+
 # Repair setup on the extracted wires.
 # The routed top meets setup before this stage in the flow's own timing,
 # so the repair takes only the last endpoints that the extracted wires or
