@@ -385,7 +385,7 @@ ir-sum:
 	tclsh checks/ir_sum.tcl $(CHECK_IR_REPORTS)
 
 # Hold every engine input's slew at each corner a tenth under its limit,
-# on the top's final layout with sign-off's extracted wires. The top
+# on the layout and extracted wires of the top's whole sign-off run. The top
 # feeds the outer south-row engines over a middle-row engine, where no
 # buffer can stand. Run after the top's whole sign-off run, or name
 # another run's folder:
@@ -404,7 +404,7 @@ engine-input-slew:
 	@failed=""; \
 	$(foreach corner,SS TT FF, \
 	  log=$(CHECKS)/engine_input_slew/$(corner).log; \
-	  env CORNER=$(corner) SHARE=$(CHECK_SLEW_SHARE) DEF=$(TOP_BUILD)/7_eco.def SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/$(corner).spef \
+	  env CORNER=$(corner) SHARE=$(CHECK_SLEW_SHARE) DEF=$(CHECK_SIGNOFF_TOP)/layout/final.def SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/$(corner).spef \
 	    VIEW=$(check_slew_view_$(corner)) LIBS="$(check_slew_libs_$(corner))" LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" \
 	    SDC=constraints/top/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(CHECK_PNR_RUN) checks/engine_input_slew.tcl > $$log 2>&1 || failed="$$failed $(corner)"; \

@@ -1,7 +1,7 @@
 # Engine input slew margin
 
-# Read the top's final layout with one corner's libraries and sign-off's
-# extracted wires of that corner
+# Read the layout of a sign-off run with one corner's libraries and the
+# run's extracted wires of that corner
 set corner $::env(CORNER)
 set share $::env(SHARE)
 foreach path [list $::env(DEF) $::env(SPEF) $::env(VIEW)] {
