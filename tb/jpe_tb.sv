@@ -437,7 +437,7 @@ module jpe_tb;
   // ---------------------------------------------------------------------------------------------
   // own documents
 
-  logic [7:0] own_bytes [160];
+  logic [7:0] own_bytes [256];
   logic [519:0] own_row;
   int own_beats;
 
@@ -651,6 +651,86 @@ module jpe_tb;
 
     beat_count = own_beats;
     progress($sformatf("case own: %0d documents, %0d beats, steps 0 to %0d", doc_count, beat_count, program_last));
+  endtask
+
+  // Build the search case. Its program has a path that verifies two candidates at the root, and
+  // a second one that must read a child's four 22-byte candidates three times to tell the third
+  // from the fourth.
+  task automatic build_search_case();
+    string long_key;
+    string tag_key;
+    case_name = "search";
+    custom_doc = -1;
+    doc_count = 0;
+    own_beats = 0;
+    doc_first_beat[0] = 0;
+    long_key = "abcdefghijklmnopqrstu_";
+    tag_key = " ";
+    tag_key[0] = TAG_TRUE;
+
+    // Paths: two candidates at the root, four in a child, and a one-byte key read as BOOL
+    foreach (program_mem[i]) program_mem[i] = '0;
+    long_key[21] = "B";
+    program_mem[0] = own_step(long_key, STEP_LEAF, 0, CAST_INT64, 0);
+    program_mem[1] = own_step("zz", STEP_DESCEND, 0, CAST_INT64, 0);
+    long_key[21] = "D";
+    program_mem[2] = own_step(long_key, STEP_LEAF, 1, CAST_INT64, 0);
+    program_mem[3] = own_step("d", STEP_LEAF, 2, CAST_BOOL, 0);
+    program_last = 4;
+
+    // Root candidates A and B span 44 bytes, so the first walk needs two verify reads
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    long_key[21] = "A";
+    own_entry(8, long_key, 78, 32, 1'b0);
+    own_text(32, long_key);
+    long_key[21] = "B";
+    own_entry(16, long_key, 81, 54, 1'b0);
+    own_text(54, long_key);
+    own_entry(24, "zz", 88, 76, 1'b1);
+    own_text(76, "zz");
+    own_number(78, "1");
+    own_number(81, "2");
+
+    // The child's candidates run from byte 0 of a row over 88 bytes. C differs from D only in its
+    // last byte, which lies in the third read.
+    for (int key = 0; key < 4; key++) begin
+      long_key[21] = 8'(65 + key);
+      own_entry(88 + 8 * key, long_key, 208 + 4 * key, 120 + 22 * key, 1'b0);
+      own_text(120 + 22 * key, long_key);
+      own_number(208 + 4 * key, $sformatf("%0d", 11 + key));
+    end
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_expect(0, 64'd2);
+      own_expect(1, 64'd14);
+      for (int beat = 0; beat < 7; beat++) own_beat(32 * beat, 32, beat == 6);
+      own_document();
+    end
+
+    // Key "d" is the fourth entry of the table read and holds an object, so its column is null.
+    // The object's table starts with the key byte of a true tag, which a scalar read would cast.
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "a", 44, 40, 1'b0);
+    own_entry(16, "b", 44, 41, 1'b0);
+    own_entry(24, "c", 44, 42, 1'b0);
+    own_entry(32, "d", 48, 43, 1'b1);
+    own_text(40, "abcd");
+    own_number(44, "9");
+    own_entry(48, tag_key, 57, 56, 1'b0);
+    own_text(56, tag_key);
+    own_number(57, "5");
+    for (int copy = 0; copy < engine_count; copy++) begin
+      own_row_clear();
+      own_beat(0, 32, 1'b0);
+      own_beat(32, 28, 1'b1);
+      own_document();
+    end
+
+    beat_count = own_beats;
+    progress($sformatf("case search: %0d documents, %0d beats, steps 0 to %0d", doc_count, beat_count,
+                       program_last));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1336,6 +1416,12 @@ module jpe_tb;
     start_stream(0, doc_count - 1);
     wait_drained(20000, "own");
     progress($sformatf("case own done, %0d rows in so far", rows_received));
+
+    build_search_case();
+    load_program(0);
+    start_stream(0, doc_count - 1);
+    wait_drained(20000, "search");
+    progress($sformatf("case search done, %0d rows in so far", rows_received));
   endtask
 
   task automatic run_ahb();
