@@ -11,6 +11,7 @@ include flow/engine/engine.mk
 -include flow/top/top.mk
 include ci.mk
 include checks/checks.mk
+include checks/mutant_proofs.mk
 include tools/equiv.mk
 include flow/handoff/handoff.mk
 

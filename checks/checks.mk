@@ -9,7 +9,7 @@ include tools/sim.mk
 
 CHECKS := build/checks
 CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad flat-timing design-figures ir-sum port-skew \
-  engine-input-slew
+  engine-input-slew mutant-proofs
 CHECK_CI_TARGETS := design-figures reset-xprop-rtl
 
 .PHONY: own-checks own-checks-ci own-checks-verilator check-bad-inputs $(CHECK_TARGETS) engine-input-slew-bad \
