@@ -734,6 +734,46 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - 41,735 cells
+   * - Top mutants before the search case (`survivors <mutants_survivors.rst>`_)
+     - 367d21b
+     - top
+     - mutants 26 of 30 and 16 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Top mutants with the search case (`survivors <mutants_survivors.rst>`_)
+     - 5f4deb6
+     - top
+     - mutants 26 of 30 and 17 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine mutants before the search case (`survivors <mutants_survivors.rst>`_)
+     - 367d21b
+     - engine
+     - mutants 27 of 30 and 16 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine mutants with the search case (`survivors <mutants_survivors.rst>`_)
+     - 5f4deb6
+     - engine
+     - mutants 28 of 30 and 17 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -751,6 +791,7 @@ Records
 * `Closure pass: grid, engine clock start, peak load and the whole runs <closure_pass.rst>`_
 * `Closure of the last classes and release 1.0 <release.rst>`_
 * `Top setup before the ECO stage, layouts K1 and K <top_setup_closure.rst>`_
+* `Mutant survivors <mutants_survivors.rst>`_
 
 Pictures
 --------
