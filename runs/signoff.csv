@@ -21,17 +21,17 @@ jpe_top,bench_engines,8
 jpe_top,bench_peak_beats_per_kcycle,1000
 jpe_top,bench_peak_end_ns,8458.04
 jpe_top,bench_peak_start_ns,6573.8
-jpe_top,cell_area_um2,6675.28
+jpe_top,cell_area_um2,6838.78
 jpe_top,core_area_um2,210407
 jpe_top,die_area_um2,210407
 jpe_top,excepted_endpoints,2588
 jpe_top,exceptions,25
-jpe_top,hold_slack_ns,0.008382
+jpe_top,hold_slack_ns,0.008312
 jpe_top,max_delays_ns,0.714
 jpe_top,period_ns,0.714
-jpe_top,power_mw,341.484
-jpe_top,setup_slack_ns,0.018448
+jpe_top,power_mw,342.321
+jpe_top,setup_slack_ns,0.023638
 jpe_top,synth_cells,31268
 jpe_top,throughput_beats_per_kcycle_at_8_engines,1000
 jpe_top,timed_endpoints,76575
-jpe_top,wire_length_um,853060
+jpe_top,wire_length_um,861824
