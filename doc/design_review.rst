@@ -7,7 +7,7 @@ finding with the test or run that covers it. Bench runs are named by their
 ``test=`` argument. The engine's release run, SIGNOFF PASS with 29
 checks, passes its bench check on eleven of them, on the RTL and on its
 netlists. The top's bench check on all twelve, ``test=test_mode`` included,
-is part of the top's release run (layout J, SIGNOFF PASS). The runs record gives
+is part of the top's release run (release 1.1, layout L, SIGNOFF PASS). The runs record gives
 the layout runs named here.
 
 .. list-table::
@@ -125,9 +125,9 @@ the layout runs named here.
        inner corner, so only the 32-bit AHB word and its address cross it,
        and ``collect`` sits at the corner.
      - Top global route congestion map, committed in the run record
-     - Closed by the released top's detailed route (layout J), which has
+     - Closed by the released top's detailed route (layout L), which has
        0 router violations after its ECO stage. The committed global-route
-       map is of layout J: 28 tracks over the router's 20% reserve, none
+       map is of layout L: 3 tracks over the router's 20% reserve, none
        beyond the real tracks.
    * - DR-10
      - With Liberty charging each macro whenever it is clocked, alternating
@@ -144,8 +144,8 @@ the layout runs named here.
        per rail
      - Engine closed by its whole sign-off run, at 0.175% on VDD and
        0.193% on VSS against 0.4%. Top judged by its whole sign-off run
-       (layout J, SIGNOFF PASS), at 1.48% and 1.65% against 2.0%. The
-       ``ir-sum`` check adds them to 1.66% and 1.85% against 2.4% and
+       (release 1.1, layout L, SIGNOFF PASS), at 1.45% and 1.62% against
+       2.0%. The ``ir-sum`` check adds them to 1.62% and 1.82% against 2.4% and
        passes. Every figure is an estimate, since the macros' power is
        what their views state.
    * - DR-11
@@ -228,4 +228,4 @@ resolved in the specification as follows.
        rails now reach M7 through M5 and M6 straps with 78 nm cut pitches,
        which replaces the rail-to-M7 via stacks whose V6 cuts broke
        spacing. This is fixed in the grid, judged by the top's
-       release run (layout J, SIGNOFF PASS).
+       release run (release 1.1, layout L, SIGNOFF PASS).

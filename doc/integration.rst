@@ -143,8 +143,16 @@ input balances the two trees in the shift mode. The top's clock tree stage
 measures the mean clock arrival of the engines' registers against that of
 the top's own and puts a buffer ahead of an engine's clock pin only where
 that brings the two nearer: release 1.0 (layout J) has one buffer on each
-pin, and layout K none. The stream port registers are within 5% of the
-core period (35.7 ps) of the mean arrival at SS and FF.
+pin, and release 1.1 (layout L) none. The stream port registers are within
+5% of the core period (35.7 ps) of the mean arrival at SS and FF.
+
+The scan chains into the south-west engine cross the middle-west engine
+through four buffers held in the channel between the west columns, and end
+on lockup latches beside the engine's pins. The ECO stage delays a latch's
+clock where its leaf comes too early for that crossing; layout L needed no
+such delay. The inputs of the outer south-row engines cross the outer middle-row
+engines unbuffered on M7, at three times the M7 spacing; the abstract
+blocks M1 to M8 over the whole L, so no chip wire runs beside them.
 
 
 Resets
@@ -358,12 +366,13 @@ Sign-off state
      - +23.5 ps
      - +7.2 ps
    * - Top
-     - SIGNOFF PASS in the release run (layout J)
-     - +13.0 ps (every mode)
-     - +6.2 ps (worst of func, bist and shift at SS, TT and FF)
+     - SIGNOFF PASS in the release run of release 1.1 (layout L, 29
+       checks)
+     - +23.6 ps (every mode)
+     - +8.3 ps (worst of func, bist and shift at SS, TT and FF)
 
 Flat timing across both levels passes in every mode and corner (func and
-bist +0.4 ps at SS, the least). The scan shift and BIST simulations pass on the final netlists. They are
+bist +18.5 ps at SS, the least). The scan shift and BIST simulations pass on the final netlists. They are
 zero-delay runs on the kit's cell models, and their timing rests on the
 sign-off timing checks.
 

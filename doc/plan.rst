@@ -791,10 +791,15 @@ to itself.
 The inputs of the two outer south-row engines cross the middle-row engine
 above them on M7, where no buffer can stand. Each is driven by an inverter at
 the foot of the horizontal spine, straight over its pin, so that the
-unbuffered wire runs about 186 um; with the inverters beside their flops in
-the middle of the spine the wires were up to 237 um and three pins broke
-the engine view's slew limit at sign-off (runs record, Closure of the last
-classes and release 1.0).
+unbuffered wire runs about 186 um, and each takes three times the M7 spacing
+(0.096 um, two tracks), which keeps its coupling to its neighbours to about a
+fifth of its capacitance. Their worst slew at sign-off is then 76% of the
+engine view's limit at SS, against 99% at the least spacing (runs record,
+Release 1.1). The scan chains into the south-west engine end on flops in the
+horizontal spine and reach their lockup latches beside the engine's pins
+through four buffers held in the channel between the west columns. Where the
+latch's leaf of the clock tree comes too early for that crossing, the ECO
+stage delays the latch's clock.
 
 Each engine's returned credit is registered in a top flop in the channel
 beside the engine's pin, as the engine's output budget assumes. The
@@ -819,7 +824,8 @@ Layers and cells
 ~~~~~~~~~~~~~~~~
 
 The engines route on M1 to M6. The top routes signals on M1 to M7 and uses M8
-and M9 for power only. SLVT cells are at most 25% of the cells, and LVT is the
+and M9 for power only, since the bump grid's straps leave them almost no
+tracks. SLVT cells are at most 25% of the cells, and LVT is the
 main flavor.
 
 Power grid and IR drop
@@ -865,9 +871,9 @@ The engine's static drop on the peak run's activity is 0.175% on VDD and
 With the first M5 pitch of 4.32 um it read 0.425% and 0.449%. These figures
 are estimates, because the macros' power is only what their Liberty and the
 added 0.25 mW state. The top's drop on the same activity, with each engine at its own
-38.67 mW, is 1.48% on VDD and 1.65% on VSS against its 2.0% share (top
-release run, layout J), so the levels add to 1.66% and 1.85% against
-2.4%. Layout H read 1.69% and 1.44% on the same grid. The first grid of the closure pass, with M6 straps every 10.8 um,
+38.67 mW, is 1.45% on VDD and 1.62% on VSS against its 2.0% share (top
+record run of release 1.1, layout L), so the levels add to 1.62% and
+1.82% against 2.4%. Release 1.0 (layout J) read 1.48% and 1.65%. Layout H read 1.69% and 1.44% on the same grid. The first grid of the closure pass, with M6 straps every 10.8 um,
 1.6 um M8 and M9 straps and one fed M9 strap a bump, read 2.42% and
 3.58%.
 

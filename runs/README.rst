@@ -775,6 +775,78 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
 
+   * - Top, held inputs spaced on M7, K's placement (`release 1.1 <release_1_1.rst>`_)
+     - bf4a708
+     - top
+     - ECO stage; slack and electrical pass
+     - +10.4
+     - 0.0
+     - 9.0
+     - 2
+     - 0
+     - --
+   * - Top layout L, density 0.55 (`release 1.1 <release_1_1.rst>`_)
+     - 37ce63c
+     - top
+     - ECO stage; slack and electrical pass
+     - +15.7
+     - 0.0
+     - 8.6
+     - 3
+     - 0
+     - 42,330 cells
+   * - Top, density 0.56 on layout L's scripts (`release 1.1 <release_1_1.rst>`_)
+     - 37ce63c
+     - top
+     - ECO stage
+     - +6.7
+     - 0.0
+     - 9.1
+     - 1
+     - 0
+     - 44,079 cells
+   * - CI, clean clone (`release 1.1 <release_1_1.rst>`_)
+     - b574e73
+     - both
+     - ``.ci/run`` passes in 1,937 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+   * - Release 1.1, top record run (`release 1.1 <release_1_1.rst>`_)
+     - b574e73
+     - top
+     - SIGNOFF PASS, 29 checks
+     - +23.6
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 42,330 cells
+   * - Release 1.1, engine release run (`release 1.1 <release_1_1.rst>`_)
+     - 65aa073
+     - engine
+     - SIGNOFF PASS, 29 checks
+     - +23.5
+     - 0.0
+     - 7.2
+     - --
+     - 0
+     - 35,650 cells
+   * - Release 1.1, top release run (`release 1.1 <release_1_1.rst>`_)
+     - 65aa073
+     - top
+     - SIGNOFF PASS, 30 checks, the record compared
+     - +23.6
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 42,330 cells
+
 Records
 -------
 
@@ -792,6 +864,7 @@ Records
 * `Closure of the last classes and release 1.0 <release.rst>`_
 * `Top setup before the ECO stage, layouts K1 and K <top_setup_closure.rst>`_
 * `Mutant survivors <mutants_survivors.rst>`_
+* `Release 1.1: engine feed, placement margin, CI time and scripts <release_1_1.rst>`_
 
 Pictures
 --------
@@ -823,12 +896,13 @@ To renew a picture, run its target and then the script, for example::
        overflow)
      - ``make top-picture`` at commit 6188a33, reduced
    * - ``top_final.png``
-     - Routed top after the ECO stage, layout K of commit fa3ff7a (release
+     - Routed top after the ECO stage, layout L of commit 37ce63c, with the
+       spaced M7 inputs of engines 6 and 7 over engines 2 and 4 (release
        1.0 has layout J in its own commit)
      - ``make top-picture``, reduced
    * - ``top_congestion.png``
-     - Global-route congestion map of the top, layout K of commit
-       fa3ff7a, 16 tracks over the 20% reserve, none beyond the real tracks
+     - Global-route congestion map of the top, layout L of commit
+       37ce63c, 3 tracks over the 20% reserve, none beyond the real tracks
      - ``make top-groute``, copied
    * - ``top_congestion_placed.png``
      - Congestion map of the top placement on the final engine views, with
