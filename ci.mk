@@ -4,7 +4,7 @@ RTL_ALL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
   $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIGNOFF := signoff
 CI_BUILD := build/ci
-CI_CASES := workload random directed_keys directed_offsets directed_stream limits peak
+CI_CASES := workload random directed_keys directed_offsets directed_stream directed_round limits peak
 # The bench and its coverage run here; its mutants run in each level's
 # whole sign-off run (make signoff), where they took 20 minutes.
 CI_SOURCE_CHECKS := lock,design,bench,coverage

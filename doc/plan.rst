@@ -181,10 +181,17 @@ not cast. Otherwise the scalar at V is cast to the step's type.
    * - DECIMAL64
      - number
      - Let s be the step's scale and f the number of digits after the point
-       (0 without a point). f must not exceed s. The result is the integer
-       formed by all digits, with the sign applied, times 10^(s-f). This is
-       the unscaled value at scale s, and it must lie in -2^63 to 2^63-1. A
-       scale of 19 to 31 makes every value null.
+       (0 without a point). The result is the unscaled value at scale s.
+       When f is at most s, it is the integer formed by all digits times
+       10^(s-f). When f exceeds s, the digits after the s-th one past the
+       point are dropped, and the magnitude grows by one unit when the first
+       dropped digit is 5 or more. This rounds half away from zero, as a SQL
+       cast to a decimal of lower scale does. The sign is applied last, and a
+       result of zero is 0, not null (-0.004 at scale 2 gives 0). The
+       rounded value must lie in -2^63 to 2^63-1, or the column is null
+       (at scale 0, -9223372036854775807.5 gives -2^63 and
+       9223372036854775807.5 gives null). A scale of 19 to 31 makes every
+       value null. Release 1.1 gave null when f exceeded s.
    * - BOOL
      - false or true
      - 0 for false and 1 for true.
@@ -198,8 +205,8 @@ Every other tag gives null, including null, the empty object, an invalid tag
 and a tag of the wrong kind for the cast. The whole scalar must lie below N,
 which means V + 1 <= N for null, false and true and V + 2 + m <= N for a
 number or a string. Number text of length 0 or over 22, or text that breaks
-the grammar, gives null. Overflow is checked exactly, and leading zeros never
-cause it.
+the grammar, gives null. Overflow is checked exactly, after rounding, and
+leading zeros never cause it.
 
 A null column has the value 0 and its null flag set. A column is null when
 any of the following holds:

@@ -6,7 +6,7 @@ import os
 import random
 import re
 import sys
-from decimal import Decimal, localcontext
+from decimal import ROUND_HALF_UP, Decimal, localcontext
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -37,11 +37,11 @@ def expected_scalar(node, cast, scale):
             return None
         value = int(text)
     else:
-        if scale > 18 or len(text.partition(".")[2]) > scale:
+        if scale > 18:
             return None
         with localcontext() as context:
             context.prec = 80
-            value = int(Decimal(text).scaleb(scale))
+            value = int(Decimal(text).scaleb(scale).quantize(Decimal(1), rounding=ROUND_HALF_UP))
     return value if -(1 << 63) <= value < (1 << 63) else None
 
 
@@ -765,6 +765,70 @@ def build_limits():
     return case
 
 
+# Directed: rounding
+
+ROUND_PATHS = [
+    ("r0", DECIMAL64, 0, 0),
+    ("r1", DECIMAL64, 1, 1),
+    ("r2", DECIMAL64, 2, 2),
+    ("r3", DECIMAL64, 3, 3),
+    ("r7", DECIMAL64, 4, 7),
+    ("r12", DECIMAL64, 5, 12),
+    ("r18", DECIMAL64, 6, 18),
+    ("i", INT64, 7),
+]
+
+# Each scale gets ties, values just below a tie, carries through nines, negative text that
+# rounds to 0, leading zeros before a rounding digit, the INT64 edges reached or passed by
+# rounding, and numbers with no more digits after the point than the scale.
+ROUND_VALUES = {
+    "r0": numbers(
+        "9223372036854775807.4", "9223372036854775807.5", "-9223372036854775807.5", "-9223372036854775808.4",
+        "-9223372036854775808.5", "9223372036854775806.5", "9223372036854775808.1", "0.5", "-0.5", "0.4", "-0.4",
+        "-0.49999", "2.5", "-2.5", "1.49", "999999999999999999.5", "0009.5", "-0.0", "12.0", "7", "1.2.5",
+    ),
+    "r1": numbers(
+        "0.05", "-0.05", "0.04", "-0.04", "1.25", "-1.25", "9.95", "99.99", "000.15", "-000.0049",
+        "922337203685477580.74", "922337203685477580.75", "-922337203685477580.84", "-922337203685477580.85",
+        "0.1", "5", "-0.95",
+    ),
+    "r2": numbers(
+        "1.234", "1.235", "-1.235", "0.004", "-0.004", "0.005", "9.995", "000.125", "-000.125", "0.0049999",
+        "0.0050", "1.50", "1.5", "-0.995", "92233720368547758.074", "92233720368547758.075", "-0.00",
+    ),
+    "r3": numbers(
+        "0.0005", "-0.0005", "0.0004999", "9.9995", "-99.9995", "1.2345", "3.14159", "0000.0005", "1.000", "2",
+        "-0.0004",
+    ),
+    "r7": numbers(
+        "0.00000005", "-0.00000004", "9.99999995", "1.23456785", "-1.23456784", "0.1234567", "-0.1234",
+        "922337203685.47758075", "922337203685.47758074", "-922337203685.47758085",
+    ),
+    "r12": numbers(
+        "0.0000000000005", "-0.0000000000005", "0.0000000000004", "999999.9999999999995", "9999999.9999999999995",
+        "1.0000000000005", "-9223372.0368547758075", "9223372.0368547758075", "0.000000000001", "-42",
+    ),
+    "r18": numbers(
+        "-0.0000000000000000005", "0.9999999999999999995", "0.0000000000000000005", "-0.0000000000000000004",
+        "9.2233720368547758075", "9.2233720368547758074", "-9.2233720368547758084", "-9.2233720368547758085",
+        "00.0000000000000000015", "1.5", "0.000000000000000001", "-0.0000000000000000049",
+    ),
+    "i": numbers("1.5", "2.0", "-0.5", "7", "0.0", "12.5", "9223372036854775807", "-0.4"),
+}
+
+
+def build_directed_round():
+    case = Case("directed_round", 8001, ROUND_PATHS)
+    rng = case.rng
+
+    # cycle through every list twice, each scalar at a random byte of a row
+    count = 2 * max(len(values) for values in ROUND_VALUES.values())
+    for index in range(count):
+        tree = {key: Place(values[index % len(values)], 32, rng.randrange(32)) for key, values in ROUND_VALUES.items()}
+        case.add(tree)
+    return case
+
+
 # Peak load
 
 # Eight paths of depth eight fill the 64 program steps. Every key is at most four bytes and every
@@ -831,6 +895,7 @@ BUILDERS = {
     "directed_offsets": build_directed_offsets,
     "directed_stream": build_directed_stream,
     "limits": build_limits,
+    "directed_round": build_directed_round,
     "peak": build_peak,
 }
 

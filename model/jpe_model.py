@@ -197,6 +197,15 @@ def parse_number(text):
     return sign, whole, fraction, bool(dot)
 
 
+def decimal_magnitude(whole, fraction, scale):
+    # Round half away from zero to the scale, on the magnitude before the sign.
+    kept = fraction[:scale].ljust(scale, b"0")
+    magnitude = int(whole + kept)
+    if len(fraction) > scale and fraction[scale] >= ord("5"):
+        magnitude += 1
+    return magnitude
+
+
 def cast_scalar(doc, offset, cast, scale):
     size = len(doc)
     if offset + 1 > size:
@@ -232,9 +241,9 @@ def cast_scalar(doc, offset, cast, scale):
             return None
         value = sign * int(whole)
     else:
-        if scale > DECIMAL_SCALE_MAX or len(fraction) > scale:
+        if scale > DECIMAL_SCALE_MAX:
             return None
-        value = sign * int(whole + fraction) * 10 ** (scale - len(fraction))
+        value = sign * decimal_magnitude(whole, fraction, scale)
 
     if value < INT64_MIN or value > INT64_MAX:
         return None
@@ -597,6 +606,31 @@ def show_case(folder):
 
 # Self-test
 
+# text, scale, expected value (None for null)
+ROUNDING_CHECKS = [
+    ("1.234", 2, 123),
+    ("1.235", 2, 124),
+    ("-1.235", 2, -124),
+    ("0.004", 2, 0),
+    ("-0.004", 2, 0),
+    ("0.005", 2, 1),
+    ("9.995", 2, 1000),
+    ("12.34", 2, 1234),
+    ("12.3", 2, 1230),
+    ("000.125", 2, 13),
+    ("-000.124", 2, -12),
+    ("9223372036854775807.4", 0, INT64_MAX),
+    ("9223372036854775807.5", 0, None),
+    ("-9223372036854775807.5", 0, INT64_MIN),
+    ("-9223372036854775808.4", 0, INT64_MIN),
+    ("-9223372036854775808.5", 0, None),
+    ("-0.0000000000000000005", 18, -1),
+    ("0.9999999999999999995", 18, 10 ** 18),
+    ("0.0000000000000000004", 18, 0),
+    ("0.5", 19, None),
+]
+
+
 def self_test(bad=False):
     failures = 0
     checks = 0
@@ -647,6 +681,14 @@ def self_test(bad=False):
     expect("leaf object is null", (row.values[5], row.nulls[5]), (0, True))
     expect("highest LEAF address wins, STRING 'abc'", (row.values[6], row.nulls[6]), (0x636261, False))
     expect("untargeted column is null", (row.values[7], row.nulls[7]), (0, True))
+
+    print("self-test: DECIMAL64 rounding and its limits")
+    for text, scale, want in ROUNDING_CHECKS:
+        pair = build_program([("d", DECIMAL64, 0, scale), ("d", INT64, 1)])
+        result = run(pair, beats_of(encode({"d": Number(text)})))[0]
+        got = None if result.nulls[0] else result.values[0]
+        expect(f"'{text}' at scale {scale}", got, None if want is None else want & MASK64)
+        expect(f"'{text}' as INT64 is null", result.nulls[1], True)
 
     print("self-test: row word layout")
     expect("row word of nulls and values", row.word() >> 512, 0b10110000)

@@ -1857,7 +1857,9 @@ module jpe_tb;
     case_name = "none";
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", case_list)) case_list = "directed_keys,directed_offsets,directed_stream,limits";
+    if (!$value$plusargs("cases=%s", case_list)) begin
+      case_list = "directed_keys,directed_offsets,directed_stream,limits,directed_round";
+    end
     if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases";
     if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
     random_state = random_state * 32'h9E37_79B9 + 32'h1234_5678;
