@@ -65,7 +65,7 @@ module extract_cast
   logic [6:0]   stage1_room_after;
   logic         stage1_tag_inside;
   logic [1:0]   stage1_cast;
-  logic [4:0]   stage1_scale;
+  logic         stage1_integer;
   logic [5:0]   stage1_power_bias;
   logic         stage1_null;
 
@@ -75,7 +75,7 @@ module extract_cast
     stage1_room_after <= room_after;
     stage1_tag_inside <= 6'(in_offset) < in_room;
     stage1_cast <= in_cast;
-    stage1_scale <= (in_cast == CAST_DECIMAL64) ? in_scale : 5'd0;
+    stage1_integer <= in_cast == CAST_INT64;
     stage1_power_bias <= (in_cast == CAST_DECIMAL64) ? 6'(in_scale) - 6'd1 : 6'h3F;
     stage1_null <= !in_write
                 || in_force_null
@@ -191,7 +191,7 @@ module extract_cast
   logic [3:0] stage2_digits [TEXT_BYTES];
   logic [5:0] stage2_top_power;
   logic [4:0] stage2_fraction;
-  logic [4:0] stage2_scale;
+  logic       stage2_integer;
   logic       stage2_negative;
   logic       stage2_number;
   logic       stage2_null;
@@ -208,7 +208,7 @@ module extract_cast
     end
     stage2_top_power <= top_power;
     stage2_fraction <= fraction_digits;
-    stage2_scale <= stage1_scale;
+    stage2_integer <= stage1_integer;
     stage2_negative <= negative;
     stage2_number <= is_number;
     stage2_null <= stage1_null
@@ -220,6 +220,7 @@ module extract_cast
 
   logic [163:0] reversed;
   logic [4*VALUE_DIGITS-1:0] placed;
+  logic [3:0]   dropped_digit;
   logic         lost_digit;
 
   always_comb begin
@@ -232,6 +233,9 @@ module extract_cast
   // Keep the window of powers 0 to 19
   assign placed = 80'((reversed << {stage2_top_power, 2'b00}) >> (4 * (TEXT_BYTES - 1)));
 
+  // First digit below the window, at power -1, decides the rounding
+  assign dropped_digit = 4'((reversed << {stage2_top_power, 2'b00}) >> (4 * (TEXT_BYTES - 2)));
+
   // A nonzero digit at a power of 20 or more overflows any INT64
   always_comb begin
     lost_digit = 1'b0;
@@ -243,6 +247,7 @@ module extract_cast
   end
 
   logic [4*VALUE_DIGITS-1:0] stage3_digits;
+  logic                      stage3_round;
   logic                      stage3_negative;
   logic                      stage3_number;
   logic                      stage3_null;
@@ -256,22 +261,25 @@ module extract_cast
                         stage2_digits[7], stage2_digits[6], stage2_digits[5], stage2_digits[4],
                         stage2_digits[3], stage2_digits[2], stage2_digits[1], stage2_digits[0]};
     end
+    stage3_round <= dropped_digit >= 4'd5;
     stage3_negative <= stage2_negative;
     stage3_number <= stage2_number;
     stage3_null <= stage2_null
-                || (stage2_number && (lost_digit || stage2_fraction > stage2_scale));
+                || (stage2_number && (lost_digit || (stage2_integer && stage2_fraction != 5'd0)));
   end
 
-  // Stage 4: four digits to binary
+  // Stage 4: four digits to binary, with the rounding unit in the lowest group
 
   logic [13:0] quad [5];
 
+  // The lowest group reaches 10,000 only when it rounds up from 9,999
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       quad[i] = 14'(stage3_digits[16*i+12 +: 4]) * 14'd1000
               + 14'(stage3_digits[16*i+8 +: 4]) * 14'd100
               + 14'(stage3_digits[16*i+4 +: 4]) * 14'd10
-              + 14'(stage3_digits[16*i +: 4]);
+              + 14'(stage3_digits[16*i +: 4])
+              + 14'(i == 0 && stage3_round);
     end
   end
 
