@@ -1,8 +1,14 @@
 # Engine abstract and scan chains
 
 set out $::env(OUT)
-file mkdir $out/views
-read_db $out/8_final.odb
+set layout $out/8_final
+set views $out/views
+if {[info exists ::env(VIEW_LAYOUT)]} {
+  set layout $::env(VIEW_LAYOUT)
+  set views $::env(VIEW_DIR)
+}
+file mkdir $views
+read_db $layout.odb
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -10,15 +16,15 @@ foreach library $::env(LIBS) {
 # Write the abstract for the top
 # Every layer up to M6 is blocked over the whole engine, so the top routes
 # across it on M7 alone and joins the M6 supply pins from there.
-write_abstract_lef -bloat_occupied_layers $out/views/jpe_engine.lef
-puts "abstract: wrote $out/views/jpe_engine.lef"
+write_abstract_lef -bloat_occupied_layers $views/jpe_engine.lef
+puts "abstract: wrote $views/jpe_engine.lef"
 
 # Write the functional constraints as the layout resolves them
 set ::clock_tree_built 1
 read_sdc constraints/engine/func.sdc
 set_propagated_clock [all_clocks]
-write_sdc $out/views/jpe_engine_func.sdc
-puts "abstract: wrote $out/views/jpe_engine_func.sdc"
+write_sdc $views/jpe_engine_func.sdc
+puts "abstract: wrote $views/jpe_engine_func.sdc"
 
 # Follow a scan bit from a net to the next scan input
 # Buffers and inverters on the way are passed, and each inverter flips
@@ -81,8 +87,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # Write the chain definition
 # One line per chain, then one line per flop with its chain, position from
 # scan_in, instance and the parity of the bit at its scan input.
-set channel [open $out/views/jpe_engine_scan.txt w]
+set channel [open $views/jpe_engine_scan.txt w]
 puts $channel [join $chains \n]
 puts $channel [join $lines \n]
 close $channel
-puts "abstract: wrote $out/views/jpe_engine_scan.txt"
+puts "abstract: wrote $views/jpe_engine_scan.txt"

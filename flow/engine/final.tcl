@@ -1,7 +1,13 @@
 # Engine fill and final database
 
 set out $::env(OUT)
-read_db $out/7_route.odb
+set stage 8_final
+set routed $out/7_route.odb
+if {[info exists ::env(FINAL_STAGE)]} {
+  set stage $::env(FINAL_STAGE)
+  set routed $::env(FINAL_ROUTED)
+}
+read_db $routed
 source flow/common/corners.tcl
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
@@ -18,16 +24,16 @@ check_placement -verbose
 
 # Write the database, the DEF and the netlist
 # They are written before extraction, which drops the router's patches.
-write_db $out/8_final.odb
-write_def $out/8_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $out/8_final.v
-puts "final: wrote $out/8_final.odb, $out/8_final.def and $out/8_final.v"
+write_db $out/$stage.odb
+write_def $out/$stage.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $out/$stage.v
+puts "final: wrote $out/$stage.odb, $out/$stage.def and $out/$stage.v"
 
 # Fail on signal wiring on M1, which holds only cell pins and rails
 # The DEF is read, since it lists every routed segment and patch by layer.
 set m1_nets {}
 set in_nets 0
-set channel [open $out/8_final.def]
+set channel [open $out/$stage.def]
 while {[gets $channel line] >= 0} {
   if {[regexp {^NETS } $line]} {
     set in_nets 1
@@ -48,6 +54,6 @@ puts "final: no signal metal on M1"
 
 # Extract the routed wires and time both corners
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/8_final.spef
-read_spef $out/8_final.spef
-stage_summary $out 8_final
+write_spef $out/$stage.spef
+read_spef $out/$stage.spef
+stage_summary $out $stage

@@ -1,13 +1,19 @@
 # Engine timing view
 
 set out $::env(OUT)
+set layout $out/8_final
+set views $out/views
+if {[info exists ::env(VIEW_LAYOUT)]} {
+  set layout $::env(VIEW_LAYOUT)
+  set views $::env(VIEW_DIR)
+}
 set corner $::env(VIEW_CORNER)
-file mkdir $out/views
+file mkdir $views
 
 # Read the final database and one corner's libraries
 # One corner a session, since a session with several gives every view
 # the slow corner's clock-to-output.
-read_db $out/8_final.odb
+read_db $layout.odb
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -17,11 +23,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/engine/view.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/8_final.spef
+read_spef $layout.spef
 
 # Write the timing view
-write_timing_model -library_name jpe_engine_$corner -cell_name jpe_engine $out/views/jpe_engine_$corner.lib
-puts "views: wrote $out/views/jpe_engine_$corner.lib"
+write_timing_model -library_name jpe_engine_$corner -cell_name jpe_engine $views/jpe_engine_$corner.lib
+puts "views: wrote $views/jpe_engine_$corner.lib"
 
 # Write the engine's start against the view's insertion delay.
 # The top's tree builder balances an engine's clock pin with the view's
@@ -29,7 +35,7 @@ puts "views: wrote $out/views/jpe_engine_$corner.lib"
 # the mean register arrival, which lies below it. For each slew of the
 # view's table the file gives the mean arrival and the view's delay, and
 # the top's tree adds their difference ahead of each engine's pin.
-set channel [open $out/views/jpe_engine_$corner.lib]
+set channel [open $views/jpe_engine_$corner.lib]
 set liberty [read $channel]
 close $channel
 set clock_pin [string range $liberty [string first {pin("clk")} $liberty] end]
@@ -50,7 +56,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 if {![llength $registers]} {
   error "views: no register clock pin found"
 }
-set channel [open $out/views/jpe_engine_${corner}_clock.txt w]
+set channel [open $views/jpe_engine_${corner}_clock.txt w]
 foreach slew [split $slews ,] delay [split $delays ,] {
   set_input_transition $slew [get_ports clk]
   set sum 0.0
