@@ -44,13 +44,14 @@ TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/
   flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
 
 TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-place \
-  top-route-estimate top-cts top-groute top-route top-final top-flat-reference top-eco top-bumps top-check top-picture
+  top-route-estimate top-cts top-groute top-route top-final top-flat-reference top-eco top-bumps top-check top-picture \
+  top-engine-eco-views top-start-check top-retime
 .PHONY: $(TOP_TARGETS) clean-top
 
 # Every top stage runs on eight threads
 $(TOP_TARGETS): private THREADS := 8
 
-top: top-eco
+top: top-retime
 
 top-synth:
 	@$(STAGE) top-synth $(TOP_BUILD) \
@@ -166,6 +167,77 @@ top-eco: top-final top-flat-reference
 	  "$(TOP_BUILD)/7_eco.gds" -- \
 	  python3 flow/common/gds.py --def $(TOP_BUILD)/7_eco.def --top $(TOP) $(TOP_GDS_ARGS) \
 	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/7_eco.gds
+
+# Time the top on the ECO'd engine
+# The top's start is the layout above, built against release 1.1's engine
+# views. Its own cells and wires stay as they are. The stage times them on
+# the new engine views, stops on any miss, and writes the hand-off layout,
+# whose GDS holds the new engine.
+TOP_ECO_VIEWS := $(TOP_BUILD)/eco_views
+TOP_FINAL := $(TOP_BUILD)/8_final
+TOP_ECO_VIEW_FILES := jpe_engine.lef jpe_engine_ss.lib jpe_engine_tt.lib jpe_engine_ff.lib jpe_engine_scan.txt \
+  jpe_engine_ss_clock.txt
+TOP_FINAL_ENV := OUT=$(TOP_BUILD) SDC=$(TOP_SDC) DONT_USE="$(LAYOUT_DONT_USE)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIBS_SS="$(LIBS_SS) $(TOP_ECO_VIEWS)/jpe_engine_ss.lib" LIBS_FF="$(LIBS_FF) $(TOP_ECO_VIEWS)/jpe_engine_ff.lib" \
+  ENGINE_CHAINS=$(TOP_ECO_VIEWS)/jpe_engine_scan.txt TEST_SDC=constraints/top/shift.sdc
+TOP_FINAL_GDS_ARGS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) $(TOP_ECO_VIEWS)/jpe_engine.lef \
+  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(ENGINE_ECO).gds
+
+top-engine-eco-views: engine-eco-views
+	@$(STAGE) top-engine-eco-views $(TOP_BUILD) \
+	  "$(addprefix $(ENGINE_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES))" \
+	  "$(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES))" -- \
+	  sh -c 'mkdir -p $(TOP_ECO_VIEWS) && cp $(addprefix $(ENGINE_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) $(TOP_ECO_VIEWS)'
+
+# Fail unless a layout's DEF, netlist and parasitics equal the start's:
+# $(call top_unchanged,PREFIX)
+define top_unchanged
+	@for suffix in .def .v _ss.spef _ff.spef; do \
+	  cmp -s $(TOP_BUILD)/7_eco$$suffix $(1)$$suffix \
+	    || { echo "top-unchanged: $(1)$$suffix differs from the start's $(TOP_BUILD)/7_eco$$suffix"; exit 1; }; \
+	done
+	@echo "top-unchanged: $(1) has the start's DEF, netlist and parasitics"
+endef
+
+# See the comparison fail on a copy with one cell moved
+TOP_UNCHANGED_BAD := $(TOP_BUILD)/bad/8_final
+.PHONY: top-unchanged-bad
+top-unchanged-bad: top-retime
+	@mkdir -p $(dir $(TOP_UNCHANGED_BAD))
+	@for suffix in .v _ss.spef _ff.spef; do cp $(TOP_FINAL)$$suffix $(TOP_UNCHANGED_BAD)$$suffix; done
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&4"); done = 1 } { print }' \
+	  $(TOP_FINAL).def > $(TOP_UNCHANGED_BAD).def
+	@if $(MAKE) --no-print-directory top-unchanged-run TOP_UNCHANGED_PREFIX=$(TOP_UNCHANGED_BAD); then \
+	  echo "top-unchanged-bad: FAIL, a moved cell was not seen"; exit 1; \
+	else \
+	  echo "top-unchanged-bad: the comparison fails on a moved cell, as it must"; \
+	fi
+
+.PHONY: top-unchanged-run
+top-unchanged-run:
+	$(call top_unchanged,$(TOP_UNCHANGED_PREFIX))
+
+# Stop unless the top's start equals release 1.1's
+top-start-check: top-eco
+	python3 eco/manifest.py check eco/start/jpe_top.sha256 --root build
+
+# The abstract must not change, since the top's wires end on its pins
+top-retime: top-start-check top-engine-eco-views engine-eco-gds
+	@cmp -s $(ENGINE_VIEW_LEF) $(TOP_ECO_VIEWS)/jpe_engine.lef \
+	  || { echo "top-retime: the ECO changed the engine's abstract, so the top needs a layout change"; exit 1; }
+	@$(STAGE) top-retime $(TOP_BUILD) \
+	  "flow/top/retime.tcl flow/common/scan_trace.tcl flow/common/corners.tcl flow/common/constraints.tcl \
+	   flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) \
+	   $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco_ss.spef $(TOP_BUILD)/7_eco_ff.spef" \
+	  "$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL)_ss.spef $(TOP_FINAL)_ff.spef \
+	   $(TOP_FINAL)_summary.txt $(TOP_FINAL)_scan_chains.txt" -- \
+	  env $(TOP_FINAL_ENV) $(PNR_RUN) flow/top/retime.tcl
+	$(call top_unchanged,$(TOP_FINAL))
+	@$(STAGE) top-final-gds $(TOP_BUILD) \
+	  "flow/common/gds.py $(TOP_FINAL).def $(ENGINE_ECO).gds $(TOP_ECO_VIEWS)/jpe_engine.lef" \
+	  "$(TOP_FINAL).gds" -- \
+	  python3 flow/common/gds.py --def $(TOP_FINAL).def --top $(TOP) $(TOP_FINAL_GDS_ARGS) \
+	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_FINAL).gds
 
 # Renew the committed feed points after the outline moves
 top-bumps: top-grid
