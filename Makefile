@@ -11,6 +11,7 @@ include flow/engine/engine.mk
 -include flow/top/top.mk
 include ci.mk
 include checks/checks.mk
+include checks/round_gate.mk
 include checks/mutant_proofs.mk
 include tools/equiv.mk
 include flow/handoff/handoff.mk
@@ -23,7 +24,7 @@ help:
 	@echo "  top top-final ci own-checks equiv signoff handoff handoff-bad"
 
 # Layout pictures
-pictures: engine-picture
+pictures: engine-picture engine-eco-picture
 
 # Build both levels, then run the sign-off command on each and the
 # project's own checks. Every part runs, and the target fails if any failed.

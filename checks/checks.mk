@@ -8,9 +8,9 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(
 include tools/sim.mk
 
 CHECKS := build/checks
-CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad flat-timing design-figures ir-sum port-skew \
-  engine-input-slew mutant-proofs
-CHECK_CI_TARGETS := design-figures reset-xprop-rtl
+CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad round-gate round-gate-bad flat-timing \
+  design-figures ir-sum port-skew engine-input-slew mutant-proofs
+CHECK_CI_TARGETS := design-figures reset-xprop-rtl round-gate round-gate-bad
 
 .PHONY: own-checks own-checks-ci own-checks-verilator check-bad-inputs $(CHECK_TARGETS) engine-input-slew-bad \
   reset-xprop-rtl reset-xprop-netlist scan-shift-engine scan-shift-top bist-engine bist-top check-force
@@ -53,8 +53,8 @@ $(CHECK_CELLS): checks/cell_models.tcl
 check_database = $(shell ls -t build/$(1)/[4-9]_*.odb 2>/dev/null | grep -v estimate | head -n 1)
 check_export = $(CHECKS)/$(1)/$(basename $(notdir $(call check_database,$(1))))
 # The hand-off layout of each level is the last that its flow writes: the
-# engine's final stage and the top's ECO stage.
-check_handoff = $(if $(filter jpe_top,$(1)),build/jpe_top/7_eco,build/$(1)/8_final)
+# engine's functional ECO and the top's timing on the new engine views.
+check_handoff = $(if $(filter jpe_top,$(1)),build/jpe_top/8_final,build/$(1)/9_eco)
 check_final = $(firstword $(wildcard $(call check_handoff,$(1)).v))
 check_netlist = $(or $(call check_final,$(1)),$(call check_export,$(1)).v)
 check_spef = $(or $(firstword $(wildcard $(call check_handoff,$(1)).spef $(call check_handoff,$(1))_ss.spef)),$(call check_export,$(1)).spef)
@@ -72,8 +72,8 @@ $(CHECKS)/%.v $(CHECKS)/%.spef: build/%.odb checks/export_level.tcl
 	  || { tail -20 $(CHECKS)/$*_export.log; exit 1; }
 
 # Scan chain definitions from the flow, as tables for the testbenches
-CHECK_ENGINE_CHAINS ?= build/jpe_engine/views/jpe_engine_scan.txt
-CHECK_TOP_CHAINS ?= $(firstword $(wildcard build/jpe_top/views/jpe_top_scan*.txt) build/jpe_top/jpe_top_scan_chains.txt)
+CHECK_ENGINE_CHAINS ?= build/jpe_engine/eco_views/jpe_engine_scan.txt
+CHECK_TOP_CHAINS ?= build/jpe_top/8_final_scan_chains.txt
 
 $(CHECKS)/scan/jpe_engine.hex: check-force
 	@mkdir -p $(@D)
