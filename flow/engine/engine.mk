@@ -147,7 +147,7 @@ ENGINE_ECO_VIEWS := $(ENGINE_BUILD)/eco_views
 ENGINE_PATCH := eco/jpe_engine.patch
 ENGINE_PATCH_LIBS := $(call asap7_logic,LVT,SS) $(call asap7_seq,LVT,SS) $(call asap7_logic,SLVT,SS) $(MACRO_LIBS)
 
-.PHONY: engine-start-check engine-patch engine-patch-check engine-eco engine-eco-gds engine-eco-views
+.PHONY: engine-start-check engine-patch engine-patch-check engine-eco engine-eco-gds engine-eco-views engine-eco-picture
 
 # Stop unless the start equals release 1.1's results
 engine-start-check: engine-gds engine-views
@@ -201,3 +201,11 @@ engine-eco-views: engine-eco
 	@cp $(ENGINE_ECO).v $(ENGINE_ECO_VIEWS)/jpe_engine.v
 	@cp $(ENGINE_ECO).spef $(ENGINE_ECO_VIEWS)/jpe_engine.spef
 	@echo "engine-eco-views: views in $(ENGINE_ECO_VIEWS)"
+
+# Placement picture with the ECO's new cells in red
+engine-eco-picture: engine-eco
+	@$(STAGE) engine-eco-picture $(ENGINE_BUILD) \
+	  "flow/engine/eco_picture.py $(ENGINE_ECO).def $(ENGINE_PATCH)" \
+	  "$(ENGINE_BUILD)/jpe_engine_eco.png" -- \
+	  python3 flow/engine/eco_picture.py --def $(ENGINE_ECO).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --patch $(ENGINE_PATCH) --out $(ENGINE_BUILD)/jpe_engine_eco.png
