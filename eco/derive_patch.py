@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Engine ECO patch
-
-Derives a netlist patch that takes a routed layout's netlist (the start) to
-the function of a newly synthesized netlist. Endpoints are register D pins,
-macro inputs and output ports, matched by register, macro and port name.
-Each net is given a signature by simulating random values on the leaves
-(register states, input ports and macro outputs), which both netlists
-share by name. An endpoint whose signature differs in the new netlist is
-changed; its new cone is copied from the new netlist down to nets whose
-signature the start already holds, and the start's logic that then drives
-nothing is removed. Registers of the start that the new netlist lacks are
-removed and taken out of their scan chain, and new registers get the scan
-flop twin, the clock and scan enable of the nearest register of their
-clock domain, and a place in that register's chain.
-
-Signatures only propose matches. The patched layout must then be proved
-equal to the new netlist by the equivalence check.
-"""
+"""Engine ECO patch"""
 
 import argparse
 import gzip
@@ -399,16 +382,7 @@ def main():
     net_map = {}     # new netlist net -> start or patch net
     register_map = {}
 
-    def start_register(key):
-        for name, (master, _) in start.instances.items():
-            if is_register(library, master) and register_key(name) == key[1]:
-                return name
-        return None
-
     start_registers = {register_key(n): n for n, (m, _) in start.instances.items() if is_register(library, m)}
-
-    def place_of(net, netlist_name):
-        return None
 
     def map_net(net):
         if net in net_map:
@@ -473,13 +447,6 @@ def main():
         instance, pin, net = new_points[key]
         map_net(new.instances[instance][1]["QN"])
         map_net(net)
-
-    # Register cones of added registers feed the patch too
-    for instance in list(new_cells):
-        master, connections = new.instances[instance]
-        for pin_name in library[master]["inputs"]:
-            if pin_name in connections and pin_name != "CLK":
-                map_net(connections[pin_name])
 
     # Scan chain hops, through the buffers and inverters that hold repair put on them
     passing = re.compile(r"^(BUF|HB|INV|CKINV)")
