@@ -9,10 +9,10 @@ HANDOFF_BAD := $(HANDOFF)/bad
 # against, and these must equal the engine's own.
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_ENGINE_BUILD ?= $(ENGINE_BUILD)
-HANDOFF_TOP := $(HANDOFF_TOP_BUILD)/7_eco
-HANDOFF_ENGINE := $(HANDOFF_ENGINE_BUILD)/8_final
-HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_BUILD)/views
-HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_BUILD)/views
+HANDOFF_TOP := $(HANDOFF_TOP_BUILD)/8_final
+HANDOFF_ENGINE := $(HANDOFF_ENGINE_BUILD)/9_eco
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_BUILD)/eco_views
+HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_BUILD)/eco_views
 HANDOFF_ENGINE_COPIES := jpe_engine.lef jpe_engine_ss.lib jpe_engine_tt.lib jpe_engine_ff.lib jpe_engine_scan.txt
 
 # Corners and modes
