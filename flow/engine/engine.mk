@@ -147,7 +147,7 @@ ENGINE_ECO_VIEWS := $(ENGINE_BUILD)/eco_views
 ENGINE_PATCH := eco/jpe_engine.patch
 ENGINE_PATCH_LIBS := $(call asap7_logic,LVT,SS) $(call asap7_seq,LVT,SS) $(call asap7_logic,SLVT,SS) $(MACRO_LIBS)
 
-.PHONY: engine-start-check engine-patch engine-patch-check engine-eco engine-eco-gds engine-eco-views engine-eco-picture
+.PHONY: engine-start-check engine-patch engine-patch-check engine-eco engine-eco-gds engine-eco-views engine-eco-picture engine-eco-paths
 
 # Stop unless the start equals release 1.1's results
 engine-start-check: engine-gds engine-views
@@ -209,3 +209,22 @@ engine-eco-picture: engine-eco
 	  "$(ENGINE_BUILD)/jpe_engine_eco.png" -- \
 	  python3 flow/engine/eco_picture.py --def $(ENGINE_ECO).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --patch $(ENGINE_PATCH) --out $(ENGINE_BUILD)/jpe_engine_eco.png
+
+# Slack of the changed endpoints before and after the ECO, setup at SS and
+# hold at FF, one corner a session
+ENGINE_ECO_PATHS := $(ENGINE_BUILD)/eco/paths
+engine-eco-paths: engine-eco
+	@mkdir -p $(ENGINE_ECO_PATHS)
+	@for layout in 8_final 9_eco; do \
+	  for corner in ss ff; do \
+	    case $$corner in ss) libs="$(LIBS_SS)";; ff) libs="$(LIBS_FF)";; esac; \
+	    env PATH_CORNER=$$corner LAYOUT=$(ENGINE_BUILD)/$$layout LIBS="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SDC=$(ENGINE_SDC) PATCH=$(ENGINE_PATCH) REPORT=$(ENGINE_ECO_PATHS)/$${layout}_$$corner.txt \
+	      $(PNR_RUN) flow/engine/eco_paths.tcl > $(ENGINE_ECO_PATHS)/$${layout}_$$corner.log 2>&1 \
+	      || { tail -5 $(ENGINE_ECO_PATHS)/$${layout}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@paste $(ENGINE_ECO_PATHS)/8_final_ss.txt $(ENGINE_ECO_PATHS)/9_eco_ss.txt | awk -F'\t' 'NR > 1 { split($$1, a, " +"); split($$2, b, " +"); printf "%-48s start %8s  ECO %8s\n", a[1], a[2], b[2] }' > $(ENGINE_ECO_PATHS)/setup_ss.txt
+	@paste $(ENGINE_ECO_PATHS)/8_final_ff.txt $(ENGINE_ECO_PATHS)/9_eco_ff.txt | awk -F'\t' 'NR > 1 { split($$1, a, " +"); split($$2, b, " +"); printf "%-48s start %8s  ECO %8s\n", a[1], a[2], b[2] }' > $(ENGINE_ECO_PATHS)/hold_ff.txt
+	@echo "engine-eco-paths: setup at SS, start and ECO"; cat $(ENGINE_ECO_PATHS)/setup_ss.txt
+	@echo "engine-eco-paths: hold at FF, start and ECO"; cat $(ENGINE_ECO_PATHS)/hold_ff.txt
