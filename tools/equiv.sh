@@ -40,13 +40,21 @@ fi
 if [ -n "${DATABASES:-}" ]; then
   reference_options+=(--remove-port scan_out)
 fi
-say "reference from $(wc -w <<< "$REFERENCE") RTL files"
-if ! gatesyn ref "${library_options[@]}" "${reference_options[@]}" $REFERENCE > "$run/out/reference.log" 2>&1; then
-  tail -n 20 "$run/out/reference.log"
-  say "FAIL, the reference could not be written"
-  exit 1
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+  # A netlist as the reference, with its scan outputs made internal
+  say "reference netlist $GOLDEN_NETLIST"
+  sed -e '/^module /,/);/s/, *scan_out)/)/' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+    "$GOLDEN_NETLIST" > "$run/in/ref.v"
+  : > "$run/in/ref.v.boxes"
+else
+  say "reference from $(wc -w <<< "$REFERENCE") RTL files"
+  if ! gatesyn ref "${library_options[@]}" "${reference_options[@]}" $REFERENCE > "$run/out/reference.log" 2>&1; then
+    tail -n 20 "$run/out/reference.log"
+    say "FAIL, the reference could not be written"
+    exit 1
+  fi
+  say "findings: $(awk '$1 !~ /^(wire|memory|module|file|box)$/ {print $1}' "$run/in/findings.txt" | sort | uniq -c | xargs echo)"
 fi
-say "findings: $(awk '$1 !~ /^(wire|memory|module|file|box)$/ {print $1}' "$run/in/findings.txt" | sort | uniq -c | xargs echo)"
 
 # Pick the newest database from the stitched placement on
 # Stages before placement have open scan inputs, and a later stage that is
@@ -118,7 +126,7 @@ input_paths:
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$(IFS=,; echo "${library_list[*]}" | sed 's/,/, /g')]
-mode: replace
+mode: ${MODE:-replace}
 golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
