@@ -9,7 +9,6 @@ library and structure records, which change on every write.
 import argparse
 import hashlib
 import os
-import struct
 import sys
 
 # Record types whose data is the two time stamps
@@ -17,28 +16,27 @@ GDS_DATED = {0x01, 0x05}  # BGNLIB, BGNSTR
 
 
 def gds_digest(path):
-    digest = hashlib.sha256()
     with open(path, "rb") as handle:
-        data = handle.read()
+        data = bytearray(handle.read())
     position = 0
+    end = len(data)
     while position < len(data):
         if position + 4 > len(data):
             raise ValueError(f"{path}: record header cut short at byte {position}")
-        length, record = struct.unpack(">HB", data[position:position + 3])
+        length = (data[position] << 8) | data[position + 1]
+        record = data[position + 2]
         if length < 4 or position + length > len(data):
             if length == 0 and not data[position:].strip(b"\0"):
+                end = position
                 break
             raise ValueError(f"{path}: bad record length {length} at byte {position}")
-        header = data[position:position + 4]
-        body = data[position + 4:position + length]
-        digest.update(header)
         if record in GDS_DATED:
-            body = bytes(len(body))
-        digest.update(body)
+            data[position + 4:position + length] = bytes(length - 4)
         position += length
         if record == 0x04:  # ENDLIB
+            end = position
             break
-    return digest.hexdigest()
+    return hashlib.sha256(memoryview(data)[:end]).hexdigest()
 
 
 def file_digest(path):
