@@ -7,7 +7,6 @@ import hashlib
 import math
 import random
 import re
-import sys
 from collections import defaultdict
 
 WIDTH = 4096
@@ -624,7 +623,6 @@ def main():
         lines.append(f"connect {load} {pin} {source}")
     lines.append("")
     lines.append("# New cells: name master x y pin=net ...")
-    created_nets = set()
     for instance, patch_name in sorted(new_cells.items(), key=lambda item: item[1]):
         master, connections = new.instances[instance]
         layout_master = master
@@ -636,9 +634,6 @@ def main():
             pins["CLK"] = start.instances[neighbour][1]["CLK"]
             pins["SE"] = start.instances[neighbour][1]["SE"]
             pins["SI"] = scan_source[instance]
-        for net in pins.values():
-            if net.startswith(arguments.prefix):
-                created_nets.add(net)
         x, y = patch_positions.get(instance, (0.0, 0.0))
         text = " ".join(f"{p}={n}" for p, n in sorted(pins.items()))
         lines.append(f"add {patch_name} {layout_master} {x:.3f} {y:.3f} {text}")

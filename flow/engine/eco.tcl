@@ -69,7 +69,6 @@ global_route -start_incremental
 
 # Remove the start cells that the patch takes out
 set touched [dict create]
-set removed_area 0
 foreach name $removals {
   set inst [eco_find inst $name]
   if {$inst eq "NULL"} {
@@ -81,8 +80,6 @@ foreach name $removals {
       dict set touched [$net getName] 1
     }
   }
-  set master [$inst getMaster]
-  set removed_area [expr {$removed_area + [$master getWidth] * [$master getHeight]}]
   odb::dbInst_destroy $inst
 }
 
