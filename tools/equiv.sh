@@ -152,7 +152,7 @@ elapsed=$(( $(date +%s) - start ))
 case $status in
   0) say "PASS, equivalent, in $elapsed s" ;;
   1) say "FAIL, not equivalent, in $elapsed s; see $run/out/report.json" ;;
-  2) say "FAIL, no answer within the budget, in $elapsed s" ;;
+  2) say "FAIL, no answer, in $elapsed s; the verdict above gives the reason" ;;
   124|137) say "FAIL, timed out after $elapsed s" ;;
   *) say "FAIL, the check could not run (exit $status), in $elapsed s; see $run/out/eqcheck.out" ;;
 esac
