@@ -21,7 +21,8 @@ include flow/handoff/handoff.mk
 help:
 	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-cts"
 	@echo "  engine-groute engine-route engine-final engine-gds engine-views pictures clean-engine"
-	@echo "  top top-final ci own-checks equiv signoff handoff handoff-bad"
+	@echo "  engine-start-check engine-patch-check engine-eco engine-eco-views engine-eco-paths"
+	@echo "  top top-final top-start-check top-retime ci own-checks equiv signoff handoff handoff-bad"
 
 # Layout pictures
 pictures: engine-picture engine-eco-picture
