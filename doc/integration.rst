@@ -333,7 +333,9 @@ and passes only if every check refuses its copy.
        modes, one session a corner, with no driving cells and no derates.
        The SRAM timing inside is typical-only at every corner.
    * - ``jpe_engine_{ss,tt,ff}.lib``
-     - The engine models that the top was laid out against
+     - The models of the engine after the release 1.2 ECO, which the top is
+       timed against. The top was laid out against release 1.1's models,
+       whose abstract is the same.
    * - ``jpe_top.v``, ``jpe_engine.v``
      - Final netlists of the top and of the engine partition
    * - ``jpe_top_{ss,tt,ff}.spef``, ``jpe_engine_{ss,tt,ff}.spef``
@@ -350,6 +352,71 @@ and passes only if every check refuses its copy.
        flag
 
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes one rule of the specification: a DECIMAL64 cast rounds
+to the step's scale, half away from zero, where release 1.1 gave null. The
+change was made as a functional ECO on release 1.1's routed layouts, so
+the outline, pins, abstract, floorplan and constraints that you took from
+release 1.1 stay valid. The engine's GDS, netlist, parasitics and timing
+views change, and so does the top's GDS, which holds the engines. The
+top's own cells, wires and pins are release 1.1's, and its DEF, netlist
+and parasitics equal release 1.1's byte for byte.
+
+The build starts from release 1.1. Since ``rtl/`` now holds the changed
+cast stage, the engine layout is built from release 1.1's synthesized
+engine netlist, committed as ``eco/start/jpe_engine.v``. That file was
+written by the synthesis stage of commit 65aa073 and is the start's only
+generated input. The top is synthesized from ``rtl/`` as before, because
+its own RTL is unchanged and the engines are black boxes to it. The start
+must then equal release 1.1's results, whose SHA-256 sums are committed in
+``eco/start/jpe_engine.sha256`` and ``eco/start/jpe_top.sha256`` (a GDS is
+hashed without its date records). ``engine-start-check`` and
+``top-start-check`` stop the build, and with it the ECO and CI, on any
+difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Stage
+     - What it does
+   * - ``engine-synth``
+     - Synthesizes the changed RTL into ``build/jpe_engine/synth``
+   * - ``engine-patch-check``
+     - Derives the netlist patch with ``eco/derive_patch.py`` and fails
+       unless it equals the committed ``eco/jpe_engine.patch``
+   * - ``engine-eco``
+     - Applies the patch to a copy of the routed start and writes
+       ``9_eco.{odb,def,v,spef}``
+   * - ``engine-eco-gds``, ``engine-eco-views``
+     - Write ``9_eco.gds`` and the views in ``eco_views/``, one timing view
+       a corner
+   * - ``top-retime``
+     - Times the top's start on the new engine views in every mode and
+       corner, stops on any miss, and writes ``8_final`` with the start's
+       DEF, netlist and parasitics and a GDS with the new engine
+
+The patch is derived, not written by hand. Registers, macro inputs and
+output ports are paired by name between the start's netlist and the
+changed RTL's, and each net gets a signature from random values on the
+registers, inputs and macro outputs. An endpoint has changed when its
+signature differs or when its cone holds a register that only one side
+has. Each changed endpoint's new cone is copied down to nets whose
+signature the start already holds, start logic that then drives nothing
+is removed, and registers that the RTL drops or adds are taken out of or
+stitched into their scan chain. The patch lists every removal,
+connection and new cell. Signatures only propose the patch: the
+equivalence checks prove the result against the changed RTL.
+
+The ECO stage locks every start cell, legalizes the new cells into free
+sites next to the cones that they serve, takes out fill only where a new
+cell overlaps it, repairs timing on the changed nets alone and routes the
+changed nets with incremental global and detailed routing. The engine's
+scan chains now hold 1,525, 1,524, 1,519 and 1,525 flops, within the 2%
+balance.
+
 Sign-off state
 --------------
 
@@ -362,17 +429,18 @@ Sign-off state
      - Setup at SS
      - Hold at FF
    * - Engine partition
-     - SIGNOFF PASS in the release run (29 checks)
+     - SIGNOFF PASS in the release run of release 1.2 (29 checks)
      - +23.5 ps
      - +7.2 ps
    * - Top
-     - SIGNOFF PASS in the release run of release 1.1 (layout L, 29
+     - SIGNOFF PASS in the release run of release 1.2 (layout L, 31
        checks)
      - +23.6 ps (every mode)
      - +8.3 ps (worst of func, bist and shift at SS, TT and FF)
 
 Flat timing across both levels passes in every mode and corner (func and
-bist +18.5 ps at SS, the least). The scan shift and BIST simulations pass on the final netlists. They are
+bist +6.7 ps at SS, the least, at the output ``m_axis_tdata``). The scan
+shift, BIST and rounding simulations pass on the final netlists. They are
 zero-delay runs on the kit's cell models, and their timing rests on the
 sign-off timing checks.
 

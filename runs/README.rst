@@ -846,6 +846,76 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 42,330 cells
+   * - Engine ECO on release 1.1's routed engine (`release 1.2 <release_1_2.rst>`_)
+     - 975b1fb
+     - engine
+     - ECO route and final
+     - +11.3
+     - 0.0
+     - 7.7
+     - --
+     - 0
+     - 35,647 cells
+   * - Top on the ECO'd engine views (`release 1.2 <release_1_2.rst>`_)
+     - 7f4d2cb
+     - top
+     - retime, layout L unchanged
+     - +15.7
+     - 0.0
+     - 8.6
+     - --
+     - 0
+     - 42,330 cells
+   * - CI, clean clone (`release 1.2 <release_1_2.rst>`_)
+     - 5709ba7
+     - both
+     - ``.ci/run`` passes in 2,836 s, beside a sign-off run
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Release 1.2, engine record run (`release 1.2 <release_1_2.rst>`_)
+     - 6f35a20
+     - engine
+     - SIGNOFF PASS, 29 checks
+     - +23.5
+     - 0.0
+     - 7.2
+     - --
+     - 0
+     - 35,647 cells
+   * - Release 1.2, top record run (`release 1.2 <release_1_2.rst>`_)
+     - 6f35a20
+     - top
+     - SIGNOFF PASS, 30 checks
+     - +23.6
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 42,330 cells
+   * - Release 1.2, engine release run (`release 1.2 <release_1_2.rst>`_)
+     - 059ce85
+     - engine
+     - SIGNOFF PASS, 30 checks, the record compared
+     - +23.5
+     - 0.0
+     - 7.2
+     - --
+     - 0
+     - 35,647 cells
+   * - Release 1.2, top release run (`release 1.2 <release_1_2.rst>`_)
+     - 059ce85
+     - top
+     - SIGNOFF PASS, 31 checks, the record compared
+     - +23.6
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 42,330 cells
 
 Records
 -------
@@ -865,6 +935,7 @@ Records
 * `Top setup before the ECO stage, layouts K1 and K <top_setup_closure.rst>`_
 * `Mutant survivors <mutants_survivors.rst>`_
 * `Release 1.1: engine feed, placement margin, CI time and scripts <release_1_1.rst>`_
+* `Release 1.2: DECIMAL64 rounding as a functional ECO <release_1_2.rst>`_
 
 Pictures
 --------
@@ -891,6 +962,9 @@ To renew a picture, run its target and then the script, for example::
    * - ``engine_final.png``
      - Engine final layout of commit 06bd308, macros 0.48 um apart
      - ``make engine-picture``, reduced
+   * - ``engine_eco.png``
+     - Engine placement after the release 1.2 ECO, its 104 new cells in red
+     - ``make engine-eco-picture`` at commit 5709ba7, reduced
    * - ``top_placed.png``
      - Top placement of the first floorplan (the run with 6,383 tracks of
        overflow)

@@ -175,6 +175,16 @@ which the search case catches, where ``top_before`` drew the lane enable
 as mutant 9. The top's all-modules score is therefore 26 of 30 in both
 runs, but with a different set.
 
+Release 1.2
+-----------
+
+The release 1.2 record runs drew the same mutations and kept the same
+survivors, with two of the top's renumbered by the changed RTL: the
+``bist_cdc.bist_ended`` mutant is now top 14 (was 10) and the window lane
+enable is top 10 (was 11). Scores: top 26 of 30 and 17 of 20, engine 28
+of 30 (1 more proved by the check) and 17 of 20. No survivor lies in the
+changed cast stage.
+
 What was not checked
 --------------------
 
