@@ -6,6 +6,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/revision.sv",
     "rtl/lib/sram_256x64.sv",
     "rtl/lib/sram_64x256.sv",
     "rtl/engine/extract_cast.sv",

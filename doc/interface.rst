@@ -343,8 +343,8 @@ a burst is handled as a single transfer. Every access must be a 32-bit word
    * - 0x000
      - ID
      - RO
-     - ``IDCODE``
-     - The ``IDCODE`` parameter, the same value as the TAP's IDCODE
+     - 32'h24A5_0001
+     - The TAP's IDCODE value, version field included
    * - 0x004
      - CTRL
      - RW
@@ -591,9 +591,13 @@ outside Shift-IR and Shift-DR, because the block has no tri-state output.
      - bypass, 1 bit
      - none
 
-The IDCODE value is the ``jpe_top`` parameter ``IDCODE``, which chip
-integration sets. Its default is 32'h14A5_0001, and its manufacturer field is
-a placeholder.
+The part number and manufacturer fields of IDCODE come from the ``jpe_top``
+parameter ``IDCODE``, which chip integration sets. Its manufacturer field is
+a placeholder. The version field does not come from the parameter, whose
+bits 31:28 are ignored. It is driven by four revision cells, each a high and
+a low tie cell placed side by side, so that a change of metal and vias alone
+can set any version. Release 1.3 reads version 4'h2, and each metal-only
+revision increments it.
 
 .. list-table::
    :header-rows: 1
@@ -601,10 +605,10 @@ a placeholder.
 
    * - Bits
      - Field
-     - Default
+     - Value
    * - 31:28
      - version
-     - 4'h1
+     - 4'h2, from the revision cells
    * - 27:12
      - part number
      - 16'h4A50

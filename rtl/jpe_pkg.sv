@@ -67,7 +67,9 @@ package jpe_pkg;
   localparam logic [3:0] IR_MBIST_RUN = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_DEFAULT = 32'h14A5_0001;
+  // Bits 31:28 of IDCODE come from the revision cells, not the parameter
+  localparam logic [31:0] IDCODE_DEFAULT = 32'h04A5_0001;
+  localparam logic [3:0] REVISION = 4'h2;
 
   // BIST
   localparam int MACROS_PER_ENGINE = 9;

@@ -17,6 +17,10 @@ module jpe_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 16;
 
+  // Keep the expected version here rather than take REVISION from jpe_pkg, so
+  // that a wrong value in the RTL fails. Bits 27:0 follow IDCODE_DEFAULT.
+  localparam logic [3:0] IDCODE_VERSION = 4'h2;
+
   // AHB-Lite encodings
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -958,14 +962,33 @@ module jpe_tb;
     tap_shift(1'b0, count, data_in, data_out);
   endtask
 
+  // Check each IDCODE field, read from the TAP or the ID register
+  task automatic check_idcode_fields(input logic [31:0] value, input string source);
+    bit matched;
+    matched = 1'b1;
+    if (value[31:28] !== IDCODE_VERSION) begin
+      fail($sformatf("%s: version field %h, expected %h", source, value[31:28], IDCODE_VERSION));
+      matched = 1'b0;
+    end
+    if (value[27:12] !== IDCODE_DEFAULT[27:12]) begin
+      fail($sformatf("%s: part number field %h, expected %h", source, value[27:12], IDCODE_DEFAULT[27:12]));
+      matched = 1'b0;
+    end
+    if (value[11:1] !== IDCODE_DEFAULT[11:1]) begin
+      fail($sformatf("%s: manufacturer field %h, expected %h", source, value[11:1], IDCODE_DEFAULT[11:1]));
+      matched = 1'b0;
+    end
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: bit 0 is %b, expected 1", source, value[0]));
+      matched = 1'b0;
+    end
+    if (matched) progress($sformatf("%s %h", source, value));
+  endtask
+
   task automatic tap_check_idcode(input string when);
     logic [255:0] data_out;
     tap_shift_dr(32, 256'h0, data_out);
-    if (data_out[31:0] !== IDCODE_DEFAULT) begin
-      fail($sformatf("IDCODE %h %s, expected %h", data_out[31:0], when, IDCODE_DEFAULT));
-    end else begin
-      progress($sformatf("IDCODE %h %s", data_out[31:0], when));
-    end
+    check_idcode_fields(data_out[31:0], {"IDCODE ", when});
   endtask
 
   // A one-bit register in the scan path delays a pattern by exactly one clock
@@ -1449,7 +1472,7 @@ module jpe_tb;
 
     // register map
     ahb_read({20'h0, REG_ID}, data, 1'b0);
-    if (data !== IDCODE_DEFAULT) fail($sformatf("ID %h, expected %h", data, IDCODE_DEFAULT));
+    check_idcode_fields(data, "ID register");
     read_engine_count();
     read_status(data);
     if (data !== ((32'(engine_count) << 8) | (32'h1 << STATUS_IDLE))) begin
@@ -1747,6 +1770,7 @@ module jpe_tb;
   endtask
 
   task automatic run_reset_all();
+    logic [31:0] data;
     load_case("workload");
     read_engine_count();
     load_program(0);
@@ -1760,6 +1784,8 @@ module jpe_tb;
     join
     progress("all three resets released");
     tap_check_idcode("after all resets");
+    ahb_read({20'h0, REG_ID}, data, 1'b0);
+    check_idcode_fields(data, "ID register after all resets");
     check_status(32'h1F, 32'h1 << STATUS_IDLE, "only IDLE after all resets");
     start_stream(stream_next_doc, stream_next_doc + 4 * engine_count - 1);
     load_program(5);

@@ -37,7 +37,7 @@ set package rtl/jpe_pkg.sv
 foreach name {NUM_ENGINES LANES WINDOW_ROWS PROG_WORDS IR_BITS MACROS_PER_ENGINE} {
   set constant($name) [number [find $package "localparam int $name = (\[^;\]+);"]]
 }
-foreach name {IR_IDCODE IR_MBIST_RUN IR_MBIST_STATUS IR_BYPASS IDCODE_DEFAULT} {
+foreach name {IR_IDCODE IR_MBIST_RUN IR_MBIST_STATUS IR_BYPASS IDCODE_DEFAULT REVISION} {
   set constant($name) [number [find $package "localparam logic \\\[\[0-9:\]+\\\] $name = (\[^;\]+);"]]
 }
 
@@ -111,7 +111,9 @@ foreach name {IDCODE BYPASS MBIST_RUN MBIST_STATUS} register {IDCODE BYPASS BYPA
     code [json::write string [code $constant(IR_$name) $constant(IR_BITS)]] \
     data_register [json::write string $register] length $length]
 }
-set idcode $constant(IDCODE_DEFAULT)
+
+# Take the version field from the revision cells
+set idcode [expr {($constant(REVISION) << 28) | ($constant(IDCODE_DEFAULT) & 0x0FFFFFFF)}]
 set map {}
 for {set engine 0} {$engine < $constant(NUM_ENGINES)} {incr engine} {
   set index 0
@@ -177,9 +179,10 @@ foreach name {IDCODE BYPASS MBIST_RUN MBIST_STATUS} register {IDCODE BYPASS BYPA
   puts $channel [format "%-14s %-6s %-14s %d" $name [code $constant(IR_$name) $constant(IR_BITS)] $register $length]
 }
 puts $channel ""
-puts $channel [format "IDCODE is 0x%08X: version %d, part 0x%04X, manufacturer 0x%03X. It is the" $idcode \
+puts $channel [format "IDCODE is 0x%08X: version %d, part 0x%04X, manufacturer 0x%03X. The version" $idcode \
   [expr {$idcode >> 28}] [expr {($idcode >> 12) & 0xFFFF}] [expr {($idcode >> 1) & 0x7FF}]]
-puts $channel "parameter IDCODE of jpe_top, which chip integration sets."
+puts $channel "comes from the revision cells, which a metal-only change can set. The other"
+puts $channel "fields are the parameter IDCODE of jpe_top, which chip integration sets."
 puts $channel ""
 puts $channel "BIST starts on the rising edge of the request that MBIST_RUN raises while it"
 puts $channel "is the current instruction, once the core has drained. MBIST_STATUS captures"

@@ -7,6 +7,7 @@ module ahb_regs
 ) (
   input  logic                      hclk,
   input  logic                      hresetn,
+  input  logic [3:0]                version,
   input  logic                      hsel,
   input  logic [11:0]               haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -172,7 +173,7 @@ module ahb_regs
   always_comb begin
     read_word = '0;
     if (select_id) begin
-      read_word = IDCODE;
+      read_word = {version, IDCODE[27:0]};
     end
     if (select_ctrl) begin
       read_word = {31'd0, ctrl_write ? hwdata[0] : hold};

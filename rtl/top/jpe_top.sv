@@ -58,6 +58,7 @@ module jpe_top
   logic core_reset_sync_n;
   logic core_reset_n;
   logic [NUM_ENGINES-1:0] engine_reset_n;
+  logic [3:0] version;
 
   logic                 rx_valid;
   logic                 rx_ready;
@@ -305,12 +306,20 @@ module jpe_top
     .row_sent(row_sent)
   );
 
+  // Set the version field by metal
+  revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .value(version)
+  );
+
   // Decode registers and cross program words
   ahb_regs #(
     .IDCODE(IDCODE)
   ) u_ahb_regs (
     .hclk(fabric_clk),
     .hresetn(hresetn),
+    .version(version),
     .hsel(hsel),
     .haddr(haddr[11:0]),
     .htrans(htrans),
@@ -367,6 +376,7 @@ module jpe_top
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .version(version),
     .status(mbist_status),
     .mbist_run(mbist_run)
   );

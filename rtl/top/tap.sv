@@ -12,6 +12,7 @@ module tap
   input  logic                   tdi,
   output logic                   tdo,
 
+  input  logic [3:0]             version,
   input  logic [STATUS_BITS-1:0] status,
   output logic                   mbist_run
 );
@@ -115,7 +116,7 @@ module tap
     end else if (state == CAPTURE_DR) begin
       bypass <= 1'b0;
       if (select_idcode) begin
-        idcode_shift <= IDCODE;
+        idcode_shift <= {version, IDCODE[27:0]};
       end
       if (select_status) begin
         status_shift <= status;
