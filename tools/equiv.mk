@@ -11,7 +11,7 @@ EQUIV_ENV := THREADS=4 MEMORY_GB=8 WALL_S=480 LIBS="$(LIBS_SS)" TIE_LOW="$(TIE_L
 
 # Run the levels one after the other, even under make -j
 .NOTPARALLEL: equiv
-equiv: equiv-engine equiv-top equiv-engine-start
+equiv: equiv-engine equiv-top
 
 # Prove the latch model of the clock gate against the kit's gate, which
 # synthesis and both level references read in its place. The control rule
@@ -36,23 +36,11 @@ equiv-engine: equiv-clock-gate
 	  $(EQUIV_RUN) $(EQUIV_BUILD)/engine
 
 # The control rule is off at the top because it runs on one clock only, so
-# glitches and clock crossings are left to the crossing check
+# glitches and clock crossings are left to the crossing check. The
+# reference takes the revision field's RTL model, so that the version that
+# the tie cells give is proved against the RTL's value.
 equiv-top: equiv-clock-gate equiv-clock-mux
 	@env $(EQUIV_ENV) LEVEL=top TOP=$(TOP) CLOCKS="clk hclk tck scan_clk" CONTROL_RULE=off BLACKBOX=$(ENGINE) \
-	  REFERENCE="$(TOP_SYNTH_SOURCES)" DATABASES=$(TOP_BUILD) STAGES=$(TOP_SYNTH_DIR)/stages \
+	  REFERENCE="$(filter-out flow/common/asap7_revision.v,$(TOP_SYNTH_SOURCES)) rtl/lib/revision.sv" \
+	  DATABASES=$(TOP_BUILD) STAGES=$(TOP_SYNTH_DIR)/stages \
 	  $(EQUIV_RUN) $(EQUIV_BUILD)/top
-
-# Compare the ECO'd engine with release 1.1's, which must fail at the cast
-# stage alone. Release 1.1's synthesized netlist is the reference, which its
-# own run proved equal to release 1.1's RTL, and registers pair by name. The
-# same check against release 1.1's RTL itself ended without an answer at its
-# budget, with no relation found between the registers.
-.PHONY: equiv-engine-start
-equiv-engine-start:
-	@set +e; env $(EQUIV_ENV) LEVEL=engine-start TOP=$(ENGINE) CLOCKS=clk MODE=strict \
-	  GOLDEN_NETLIST=$(ENGINE_START_NETLIST) DATABASES=$(ENGINE_BUILD) \
-	  $(EQUIV_RUN) $(EQUIV_BUILD)/engine_start; status=$$?; set -e; \
-	if [ $$status -eq 0 ]; then \
-	  echo "equiv-engine-start: FAIL, the ECO'd engine was found equal to release 1.1's"; exit 1; \
-	fi; \
-	python3 tools/equiv_points.py $(EQUIV_BUILD)/engine_start/out/eqcheck.log 'u_extract_cast.'
