@@ -19,13 +19,13 @@ include flow/handoff/handoff.mk
 .PHONY: help pictures signoff
 
 help:
-	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-place engine-cts"
+	@echo "targets: engine engine-synth engine-floorplan engine-grid engine-scan engine-spares engine-place engine-cts"
 	@echo "  engine-groute engine-route engine-final engine-gds engine-views pictures clean-engine"
-	@echo "  engine-start-check engine-patch-check engine-eco engine-eco-views engine-eco-paths"
-	@echo "  top top-final top-start-check top-retime ci own-checks equiv signoff handoff handoff-bad"
+	@echo "  top top-synth top-spares top-place top-final top-eco top-check spare-check spare-check-bad"
+	@echo "  ci own-checks equiv signoff handoff handoff-bad"
 
 # Layout pictures
-pictures: engine-picture engine-eco-picture
+pictures: engine-picture engine-spare-picture top-spare-picture
 
 # Build both levels, then run the sign-off command on each and the
 # project's own checks. Every part runs, and the target fails if any failed.

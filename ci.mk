@@ -52,10 +52,10 @@ bench:
 early: early-engine early-top
 
 early-engine:
-	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_ECO).def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_engine
+	$(SIGNOFF) run signoff/jpe_engine.toml --early $(ENGINE_FINAL).def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_engine
 
 early-top:
-	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_FINAL).def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_top
+	$(SIGNOFF) run signoff/jpe_top.toml --early $(TOP_BUILD)/7_eco.def $(CI_SIGNOFF_JOBS) --out $(CI_BUILD)/early_top
 
 # Hold the placed design to the floorplan and scan targets
 check-targets: top-check
@@ -90,7 +90,7 @@ define router_gate
 endef
 
 router-gates-engine:
-	$(call router_gate,jpe_engine,$(ENGINE_BUILD)/9_eco_drc.rpt)
+	$(call router_gate,jpe_engine,$(ENGINE_BUILD)/7_route_drc.rpt)
 
 router-gates-top:
 	$(call router_gate,jpe_top,$(TOP_BUILD)/7_eco_drc.rpt)

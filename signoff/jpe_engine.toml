@@ -119,37 +119,7 @@ workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# The layout is release 1.1's routed engine with the DECIMAL64 rounding
-# ECO applied. The synthesized netlist is that of the changed RTL.
 [files]
 synth = "build/jpe_engine/synth/jpe_engine.v"
-def = "build/jpe_engine/9_eco.def"
-gds = "build/jpe_engine/9_eco.gds"
-
-[frozen]
-start = "build/jpe_engine/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The registers that the RTL change leaves unused, then the start's gates
-# that drive nothing once the patch is in, as eco/jpe_engine.patch removes them
-except = [
-  "u_extract_cast.stage1_scale*", "u_extract_cast.stage2_scale*",
-  "_41706_", "_41709_", "_41710_", "_41715_", "_41716_", "_41717_", "_41718_", "_41719_",
-  "_41722_", "_41723_", "_41728_", "_41729_", "_41730_", "_41731_", "_41732_", "_41739_",
-  "_41740_", "_41741_", "_41742_", "_41748_", "_41749_", "_41750_", "_41753_", "_41754_",
-  "_41758_", "_41759_", "_41760_", "_41763_", "_41764_", "_41765_", "_41766_", "_41767_",
-  "_41768_", "_41769_", "_41770_", "_41771_", "_41772_", "_41773_", "_41774_", "_43743_",
-  "_52982_", "_52983_", "_52984_", "_52985_", "_52986_", "_52987_", "_52988_", "_52989_",
-  "_57079_", "_57082_", "_57083_", "_57084_", "_57085_", "_57086_", "_57087_", "_57088_",
-  "_57089_", "_57090_", "_57091_", "_57092_", "_57095_", "_57096_", "_57097_", "_57099_",
-  "_57101_", "_57102_", "_57103_", "_57105_", "_57107_", "_57108_", "_57109_", "_57110_",
-  "_57111_", "_57112_", "_57114_", "_57115_", "_57118_", "_57119_", "_57120_", "_57122_",
-  "_57123_", "_57124_", "_57127_", "_57130_", "_57131_", "_57132_", "_57133_", "_57134_",
-  "_57272_", "_57273_", "_57274_", "_57275_", "_57276_", "hold5746", "hold5782", "hold7787",
-  "hold7846",
-]
-reason = """The DECIMAL64 rounding change is a functional ECO on release 1.1's routed engine. \
-Ports, pins, pin order, outline and the place of every start cell that remains are kept. \
-The netlist and logic keeps are left out because the change alters the cast's function, \
-clock_tree because three new registers join clock leaves, and base_layers because new cells \
-take sites where fill stood. The cells excepted are the ten scale registers that the change \
-leaves unused and the 97 start cells that then drive nothing, all removed by the patch."""
+def = "build/jpe_engine/8_final.def"
+gds = "build/jpe_engine/8_final.gds"

@@ -16,13 +16,13 @@ name = "shift"
 sdc = ["constraints/top/shift.sdc"]
 
 # Engine partition, hardened once and placed for every engine slot.
-# Its abstract and timing views are written from the engine's layout after
-# the ECO, each corner in a session of its own and without input drivers.
+# Its abstract and timing views are written from the engine's own layout,
+# each corner in a session of its own and without input drivers.
 [[macro]]
 name = "jpe_engine"
-lef = "build/jpe_top/eco_views/jpe_engine.lef"
-gds = "build/jpe_engine/9_eco.gds"
-lib = { slow = "build/jpe_top/eco_views/jpe_engine_ss.lib", typical = "build/jpe_top/eco_views/jpe_engine_tt.lib", fast = "build/jpe_top/eco_views/jpe_engine_ff.lib" }
+lef = "build/jpe_top/views/jpe_engine.lef"
+gds = "build/jpe_engine/8_final.gds"
+lib = { slow = "build/jpe_top/views/jpe_engine_ss.lib", typical = "build/jpe_top/views/jpe_engine_tt.lib", fast = "build/jpe_top/views/jpe_engine_ff.lib" }
 
 # Macros inside the engine, with the project's own models
 [[macro]]
@@ -107,18 +107,7 @@ workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# The layout is release 1.1's routed top, timed again on the ECO'd engine
 [files]
 synth = "build/jpe_top/synth/jpe_top.v"
-def = "build/jpe_top/8_final.def"
-gds = "build/jpe_top/8_final.gds"
-
-# The start is release 1.1's top netlist. The top's DEF, netlist and
-# parasitics are byte for byte release 1.1's, which the flow's retime stage
-# checks. The command refuses a start DEF equal to the final one, so the
-# keeps that read the DEF (placement, base_layers, pins, pin_order,
-# outline) are left to that stage.
-[frozen]
-start = "build/jpe_top/7_eco.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "Only the engine inside each slot changes, through its GDS and timing views. The top's own netlist is release 1.1's, and its DEF is identical to the start's, which the command does not take as a start."
+def = "build/jpe_top/7_eco.def"
+gds = "build/jpe_top/7_eco.gds"

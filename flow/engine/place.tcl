@@ -1,7 +1,7 @@
 # Engine placement
 
 set out $::env(OUT)
-read_db $out/3_scan.odb
+read_db $out/3_spares.odb
 source flow/common/timing.tcl
 source flow/common/constraints.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 4
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }

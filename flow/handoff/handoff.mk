@@ -9,10 +9,10 @@ HANDOFF_BAD := $(HANDOFF)/bad
 # against, and these must equal the engine's own.
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_ENGINE_BUILD ?= $(ENGINE_BUILD)
-HANDOFF_TOP := $(HANDOFF_TOP_BUILD)/8_final
-HANDOFF_ENGINE := $(HANDOFF_ENGINE_BUILD)/9_eco
-HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_BUILD)/eco_views
-HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_BUILD)/eco_views
+HANDOFF_TOP := $(HANDOFF_TOP_BUILD)/7_eco
+HANDOFF_ENGINE := $(HANDOFF_ENGINE_BUILD)/8_final
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_BUILD)/views
+HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_BUILD)/views
 HANDOFF_ENGINE_COPIES := jpe_engine.lef jpe_engine_ss.lib jpe_engine_tt.lib jpe_engine_ff.lib jpe_engine_scan.txt
 
 # Corners and modes
@@ -48,7 +48,7 @@ HANDOFF_COPIES := $(HANDOFF)/jpe_top.gds $(HANDOFF)/jpe_top.v $(HANDOFF)/jpe_eng
 
 HANDOFF_LAYOUT_ENV := LAYOUT=$(HANDOFF_TOP) WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: handoff handoff-inputs handoff-copy handoff-lef handoff-liberty handoff-sdc handoff-scan handoff-bist \
+.PHONY: handoff handoff-inputs handoff-copy handoff-lef handoff-liberty handoff-sdc handoff-scan handoff-bist handoff-spares \
   handoff-views handoff-check handoff-bad clean-handoff
 
 handoff: handoff-check
@@ -148,8 +148,20 @@ handoff-bist:
 	  "$(HANDOFF)/jpe_top_bist.json $(HANDOFF)/jpe_top_bist.txt" -- \
 	  tclsh flow/handoff/bist_definition.tcl $(HANDOFF)/jpe_top_bist.json $(HANDOFF)/jpe_top_bist.txt
 
+# Spare cells of each level, for a metal-only change. The list comes from
+# the level's final layout, whose reach and spare area are judged again.
+handoff-spares: handoff-inputs
+	@env LEVEL=jpe_engine DESIGN=$(HANDOFF_ENGINE).def LEFS="$(LEFS)" SPARE_REACH=$(SPARE_REACH) \
+	  SPARE_LIST=$(HANDOFF)/jpe_engine_spares.csv $(PNR_RUN) flow/check/spares.tcl > $(HANDOFF_WORK)/spares_engine.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_WORK)/spares_engine.log; exit 1; }
+	@grep -E '^(PASS|FIGURE)' $(HANDOFF_WORK)/spares_engine.log
+	@env LEVEL=jpe_top DESIGN=$(HANDOFF_TOP).def LEFS="$(LEFS) $(HANDOFF_TOP_VIEWS)/jpe_engine.lef" SPARE_REACH=$(SPARE_REACH) \
+	  SPARE_LIST=$(HANDOFF)/jpe_top_spares.csv $(PNR_RUN) flow/check/spares.tcl > $(HANDOFF_WORK)/spares_top.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_WORK)/spares_top.log; exit 1; }
+	@grep -E '^(PASS|FIGURE)' $(HANDOFF_WORK)/spares_top.log
+
 # Every view, with a list of checksums
-handoff-views: handoff-copy handoff-lef handoff-liberty handoff-sdc handoff-scan handoff-bist
+handoff-views: handoff-copy handoff-lef handoff-liberty handoff-sdc handoff-scan handoff-bist handoff-spares
 	@cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name SHA256SUMS ! -name checks.txt -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff-views: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 

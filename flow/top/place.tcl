@@ -1,7 +1,7 @@
 # Top level placement
 
 set out $::env(OUT)
-read_db $out/3_scan.odb
+read_db $out/3_spares.odb
 source flow/common/timing.tcl
 source flow/common/constraints.tcl
 source flow/common/summary.tcl

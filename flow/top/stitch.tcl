@@ -40,7 +40,7 @@ foreach inst $engines {
 # feeds that flop's SI and nothing else, and never ends a segment.
 set by_register [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set by_register [lindex [split [$inst getName] \$] 0] $inst
   }
 }

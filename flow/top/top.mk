@@ -8,8 +8,8 @@ TOP_VIEWS := $(TOP_BUILD)/views
 
 # Sources, with the engine as a black box and the kit's clock gate
 TOP_RTL := rtl/jpe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SYNTH_SOURCES := $(filter-out rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv,$(TOP_RTL)) flow/common/asap7_clock_gate.v \
-  flow/common/asap7_clock_mux.v
+TOP_SYNTH_SOURCES := $(filter-out rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv rtl/lib/revision.sv,$(TOP_RTL)) \
+  flow/common/asap7_clock_gate.v flow/common/asap7_clock_mux.v flow/common/asap7_revision.v
 TOP_SDC := constraints/top/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/top/*.sdc)
 
@@ -43,15 +43,15 @@ TOP_PLACE_DENSITY ?= 0.55
 TOP_TIMING_INPUTS := flow/common/timing.tcl flow/common/corners.tcl flow/common/constraints.tcl \
   flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(ENGINE_VIEW_SS) $(ENGINE_VIEW_FF)
 
-TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-place \
+TOP_TARGETS := top top-synth top-engine-views top-floorplan top-pins top-grid top-scan top-spares top-place \
   top-route-estimate top-cts top-groute top-route top-final top-flat-reference top-eco top-bumps top-check top-picture \
-  top-engine-eco-views top-start-check top-retime
+  top-spare-picture
 .PHONY: $(TOP_TARGETS) clean-top
 
 # Every top stage runs on eight threads
 $(TOP_TARGETS): private THREADS := 8
 
-top: top-retime
+top: top-eco
 
 top-synth:
 	@$(STAGE) top-synth $(TOP_BUILD) \
@@ -92,10 +92,18 @@ top-scan: top-grid
 	  "$(TOP_BUILD)/3_scan.odb" -- \
 	  env $(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/scan.tcl
 
-top-place: top-scan
+# Spare groups and the revision cells, placed and fixed ahead of the placer
+top-spares: top-scan
+	@$(STAGE) top-spares $(TOP_BUILD) \
+	  "flow/common/spares.tcl flow/common/spare_plan.py $(TOP_BUILD)/3_scan.odb" \
+	  "$(TOP_BUILD)/3_spares.odb $(TOP_BUILD)/spares/plan.tsv" -- \
+	  env $(TOP_LAYOUT_ENV) SPARE_FROM=$(TOP_BUILD)/3_scan.odb SPARE_TO=$(TOP_BUILD)/3_spares.odb \
+	  SPARE_SHARE=$(SPARE_SHARE) SPARE_REACH=$(SPARE_REACH) $(PNR_RUN) flow/common/spares.tcl
+
+top-place: top-spares
 	@$(STAGE) top-place $(TOP_BUILD) \
 	  "flow/top/place.tcl flow/top/stitch.tcl flow/top/clock_domain.tcl flow/common/scan_trace.tcl flow/common/scan_swap.tcl \
-	   $(TOP_TIMING_INPUTS) $(ENGINE_CHAINS) $(TOP_BUILD)/3_scan.odb" \
+	   $(TOP_TIMING_INPUTS) $(ENGINE_CHAINS) $(TOP_BUILD)/3_spares.odb" \
 	  "$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def $(TOP_BUILD)/jpe_top_scan_chains.txt" -- \
 	  env $(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(PNR_RUN) flow/top/place.tcl
 
@@ -168,77 +176,6 @@ top-eco: top-final top-flat-reference
 	  python3 flow/common/gds.py --def $(TOP_BUILD)/7_eco.def --top $(TOP) $(TOP_GDS_ARGS) \
 	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/7_eco.gds
 
-# Time the top on the ECO'd engine
-# The top's start is the layout above, built against release 1.1's engine
-# views. Its own cells and wires stay as they are. The stage times them on
-# the new engine views, stops on any miss, and writes the hand-off layout,
-# whose GDS holds the new engine.
-TOP_ECO_VIEWS := $(TOP_BUILD)/eco_views
-TOP_FINAL := $(TOP_BUILD)/8_final
-TOP_ECO_VIEW_FILES := jpe_engine.lef jpe_engine_ss.lib jpe_engine_tt.lib jpe_engine_ff.lib jpe_engine_scan.txt \
-  jpe_engine_ss_clock.txt
-TOP_FINAL_ENV := OUT=$(TOP_BUILD) SDC=$(TOP_SDC) DONT_USE="$(LAYOUT_DONT_USE)" PLATFORM_DIR=$(PLATFORM_DIR) \
-  LIBS_SS="$(LIBS_SS) $(TOP_ECO_VIEWS)/jpe_engine_ss.lib" LIBS_FF="$(LIBS_FF) $(TOP_ECO_VIEWS)/jpe_engine_ff.lib" \
-  ENGINE_CHAINS=$(TOP_ECO_VIEWS)/jpe_engine_scan.txt TEST_SDC=constraints/top/shift.sdc
-TOP_FINAL_GDS_ARGS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) $(TOP_ECO_VIEWS)/jpe_engine.lef \
-  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(ENGINE_ECO).gds
-
-top-engine-eco-views: engine-eco-views
-	@$(STAGE) top-engine-eco-views $(TOP_BUILD) \
-	  "$(addprefix $(ENGINE_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES))" \
-	  "$(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES))" -- \
-	  sh -c 'mkdir -p $(TOP_ECO_VIEWS) && cp $(addprefix $(ENGINE_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) $(TOP_ECO_VIEWS)'
-
-# Fail unless a layout's DEF, netlist and parasitics equal the start's:
-# $(call top_unchanged,PREFIX)
-define top_unchanged
-	@for suffix in .def .v _ss.spef _ff.spef; do \
-	  cmp -s $(TOP_BUILD)/7_eco$$suffix $(1)$$suffix \
-	    || { echo "top-unchanged: $(1)$$suffix differs from the start's $(TOP_BUILD)/7_eco$$suffix"; exit 1; }; \
-	done
-	@echo "top-unchanged: $(1) has the start's DEF, netlist and parasitics"
-endef
-
-# See the comparison fail on a copy with one cell moved
-TOP_UNCHANGED_BAD := $(TOP_BUILD)/bad/8_final
-.PHONY: top-unchanged-bad
-top-unchanged-bad: top-retime
-	@mkdir -p $(dir $(TOP_UNCHANGED_BAD))
-	@for suffix in .v _ss.spef _ff.spef; do cp $(TOP_FINAL)$$suffix $(TOP_UNCHANGED_BAD)$$suffix; done
-	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&4"); done = 1 } { print }' \
-	  $(TOP_FINAL).def > $(TOP_UNCHANGED_BAD).def
-	@if $(MAKE) --no-print-directory top-unchanged-run TOP_UNCHANGED_PREFIX=$(TOP_UNCHANGED_BAD); then \
-	  echo "top-unchanged-bad: FAIL, a moved cell was not seen"; exit 1; \
-	else \
-	  echo "top-unchanged-bad: the comparison fails on a moved cell, as it must"; \
-	fi
-
-.PHONY: top-unchanged-run
-top-unchanged-run:
-	$(call top_unchanged,$(TOP_UNCHANGED_PREFIX))
-
-# Stop unless the top's start equals release 1.1's
-top-start-check: top-eco
-	python3 eco/manifest.py check eco/start/jpe_top.sha256 --root build
-
-# The abstract must not change, since the top's wires end on its pins
-top-retime: top-start-check top-engine-eco-views engine-eco-gds
-	@cmp -s $(ENGINE_VIEW_LEF) $(TOP_ECO_VIEWS)/jpe_engine.lef \
-	  || { echo "top-retime: the ECO changed the engine's abstract, so the top needs a layout change"; exit 1; }
-	@$(STAGE) top-retime $(TOP_BUILD) \
-	  "flow/top/retime.tcl flow/common/scan_trace.tcl flow/common/corners.tcl flow/common/constraints.tcl \
-	   flow/common/summary.tcl flow/top/test_mode.tcl $(TOP_SDC_ALL) $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) \
-	   $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco_ss.spef $(TOP_BUILD)/7_eco_ff.spef" \
-	  "$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL)_ss.spef $(TOP_FINAL)_ff.spef \
-	   $(TOP_FINAL)_summary.txt $(TOP_FINAL)_scan_chains.txt" -- \
-	  env $(TOP_FINAL_ENV) $(PNR_RUN) flow/top/retime.tcl
-	$(call top_unchanged,$(TOP_FINAL))
-	@$(STAGE) top-final-gds $(TOP_BUILD) \
-	  "flow/common/gds.py $(TOP_FINAL).def $(ENGINE_ECO).gds $(TOP_ECO_VIEWS)/jpe_engine.lef" \
-	  "$(TOP_FINAL).gds" -- \
-	  python3 flow/common/gds.py --def $(TOP_FINAL).def --top $(TOP) $(TOP_FINAL_GDS_ARGS) \
-	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_FINAL).gds
-
 # Renew the committed feed points after the outline moves
 top-bumps: top-grid
 	cp $(TOP_BUILD)/bumps.toml signoff/jpe_top.bumps.toml
@@ -251,6 +188,27 @@ top-check: top-place
 	@env LEVEL=engine DESIGN=$(ENGINE_BUILD)/4_place.def LEFS="$(LEFS)" $(PNR_RUN) flow/check/targets.tcl
 	@env LEVEL=top DESIGN=$(TOP_BUILD)/4_place.def LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" ENGINE_CHAINS=$(ENGINE_CHAINS) \
 	  $(PNR_RUN) flow/check/targets.tcl
+	@$(MAKE) --no-print-directory spare-check spare-check-bad
+
+# Spare reach and area on each placed level, and the same check on a copy
+# of the placed engine whose spare flops are renamed, which must fail
+SPARE_CHECK_BAD := build/checks/spares_bad
+.PHONY: spare-check spare-check-bad
+spare-check:
+	@env LEVEL=engine DESIGN=$(ENGINE_BUILD)/4_place.def LEFS="$(LEFS)" SPARE_REACH=$(SPARE_REACH) \
+	  $(PNR_RUN) flow/check/spares.tcl
+	@env LEVEL=top DESIGN=$(TOP_BUILD)/4_place.def LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" SPARE_REACH=$(SPARE_REACH) \
+	  $(PNR_RUN) flow/check/spares.tcl
+
+spare-check-bad:
+	@mkdir -p $(SPARE_CHECK_BAD)
+	@sed 's/spare_g\([0-9]*\)_flop_/kept_g\1_flop_/g' $(ENGINE_BUILD)/4_place.def > $(SPARE_CHECK_BAD)/4_place.def
+	@if env LEVEL=engine DESIGN=$(SPARE_CHECK_BAD)/4_place.def LEFS="$(LEFS)" SPARE_REACH=$(SPARE_REACH) \
+	  $(PNR_RUN) flow/check/spares.tcl > $(SPARE_CHECK_BAD)/spares.log 2>&1; then \
+	  echo "spare-check-bad: FAIL, the check passed an engine whose groups have no spare flop"; exit 1; \
+	fi
+	@grep '^FAIL' $(SPARE_CHECK_BAD)/spares.log
+	@echo "spare-check-bad: the check fails on an engine whose groups have no spare flop, as it must"
 
 top-picture: top-eco
 	@$(STAGE) top-picture $(TOP_BUILD) \
@@ -259,6 +217,14 @@ top-picture: top-eco
 	  env QT_QPA_PLATFORM=offscreen LEFS="$(LEFS) $(ENGINE_VIEW_LEF)" DEF=$(TOP_BUILD)/7_eco.def \
 	  IMAGE=$(TOP_BUILD)/jpe_top_final.png \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl
+
+# Placement picture with the spare groups in red and the revision cells in blue
+top-spare-picture: top-eco
+	@$(STAGE) top-spare-picture $(TOP_BUILD) \
+	  "flow/common/placement_picture.py $(TOP_BUILD)/7_eco.def $(ENGINE_VIEW_LEF)" \
+	  "$(TOP_BUILD)/jpe_top_spares.png" -- \
+	  python3 flow/common/placement_picture.py --def $(TOP_BUILD)/7_eco.def --lef $(CELL_LEFS) $(ENGINE_VIEW_LEF) \
+	  --prefix spare_ --second u_revision. --scale 3 --out $(TOP_BUILD)/jpe_top_spares.png
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture with the ECO's cells marked"""
+"""Placement picture with chosen cells marked"""
 
 import argparse
 import re
@@ -9,6 +9,7 @@ import zlib
 GREY = (150, 150, 150)
 MACRO = (190, 230, 150)
 NEW = (220, 30, 30)
+SECOND = (60, 140, 255)
 BACKGROUND = (20, 20, 20)
 
 
@@ -37,7 +38,7 @@ def read_def(path):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [int(n) for n in re.findall(r"-?\d+", line)]
-                die = (numbers[2] / units, numbers[3] / units)
+                die = (max(numbers[0::2]) / units, max(numbers[1::2]) / units)
             elif line.startswith("COMPONENTS"):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
@@ -68,7 +69,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", help="mark the cells that an ECO patch adds")
+    parser.add_argument("--prefix", help="mark the cells whose names begin so")
+    parser.add_argument("--second", help="mark in a second colour the cells whose names hold this")
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -76,10 +79,16 @@ def main():
     sizes = read_sizes(arguments.lef)
     die, cells = read_def(arguments.def_file)
     added = set()
-    with open(arguments.patch) as handle:
-        for line in handle:
-            if line.startswith("add "):
-                added.add(line.split()[1])
+    if arguments.patch:
+        with open(arguments.patch) as handle:
+            for line in handle:
+                if line.startswith("add "):
+                    added.add(line.split()[1])
+    if arguments.prefix:
+        added |= {name for name, *_ in cells if name.startswith(arguments.prefix)}
+    second = {name for name, *_ in cells if arguments.second and arguments.second in name}
+    if not added:
+        raise SystemExit(f"placement picture: no cell to mark in {arguments.def_file}")
     width = int(die[0] * arguments.scale) + 1
     height = int(die[1] * arguments.scale) + 1
     pixels = bytearray(BACKGROUND * (width * height))
@@ -101,17 +110,17 @@ def main():
         w, h = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
-        if name not in added:
-            fill(x, y, w, h, MACRO if master.startswith("fakeram") else GREY)
+        if name not in added and name not in second:
+            fill(x, y, w, h, MACRO if master.startswith(("fakeram", "jpe_engine")) else GREY)
     for name, master, x, y, orient in cells:
-        if name in added:
+        if name in added or name in second:
             w, h = sizes[master]
-            fill(x, y, w, h, NEW, grow=2)
-            marked += 1
+            fill(x, y, w, h, SECOND if name in second else NEW, grow=2)
+            marked += name in added
     if marked != len(added):
-        raise SystemExit(f"eco picture: {marked} of {len(added)} new cells found in {arguments.def_file}")
+        raise SystemExit(f"placement picture: {marked} of {len(added)} cells found in {arguments.def_file}")
     write_png(arguments.out, width, height, pixels)
-    print(f"eco picture: {marked} new cells marked in {arguments.out}")
+    print(f"placement picture: {marked} cells marked, {len(second)} in the second colour, in {arguments.out}")
 
 
 if __name__ == "__main__":
