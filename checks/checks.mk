@@ -53,8 +53,8 @@ $(CHECK_CELLS): checks/cell_models.tcl
 check_database = $(shell ls -t build/$(1)/[4-9]_*.odb 2>/dev/null | grep -v estimate | head -n 1)
 check_export = $(CHECKS)/$(1)/$(basename $(notdir $(call check_database,$(1))))
 # The hand-off layout of each level is the last that its flow writes: the
-# engine's functional ECO and the top's timing on the new engine views.
-check_handoff = $(if $(filter jpe_top,$(1)),build/jpe_top/8_final,build/$(1)/9_eco)
+# engine's final stage and the top's ECO stage.
+check_handoff = $(if $(filter jpe_top,$(1)),build/jpe_top/7_eco,build/$(1)/8_final)
 check_final = $(firstword $(wildcard $(call check_handoff,$(1)).v))
 check_netlist = $(or $(call check_final,$(1)),$(call check_export,$(1)).v)
 check_spef = $(or $(firstword $(wildcard $(call check_handoff,$(1)).spef $(call check_handoff,$(1))_ss.spef)),$(call check_export,$(1)).spef)
@@ -72,8 +72,8 @@ $(CHECKS)/%.v $(CHECKS)/%.spef: build/%.odb checks/export_level.tcl
 	  || { tail -20 $(CHECKS)/$*_export.log; exit 1; }
 
 # Scan chain definitions from the flow, as tables for the testbenches
-CHECK_ENGINE_CHAINS ?= build/jpe_engine/eco_views/jpe_engine_scan.txt
-CHECK_TOP_CHAINS ?= build/jpe_top/8_final_scan_chains.txt
+CHECK_ENGINE_CHAINS ?= build/jpe_engine/views/jpe_engine_scan.txt
+CHECK_TOP_CHAINS ?= $(firstword $(wildcard build/jpe_top/views/jpe_top_scan*.txt) build/jpe_top/jpe_top_scan_chains.txt)
 
 $(CHECKS)/scan/jpe_engine.hex: check-force
 	@mkdir -p $(@D)
@@ -355,7 +355,9 @@ port-skew: $(CHECK_ENGINE_NETLIST) $(CHECK_ENGINE_SPEF) $(CHECK_TOP_NETLIST) $(C
 	echo "port-skew: PASS"
 
 # Floorplan, Vt, scan and size figures from the databases
-# To see it fail, move half the engine's LVT cells to SLVT in a copy:
+# Spare cells are counted apart from the functional cells, and the size
+# target takes the functional cells alone. To see the check fail, move
+# half the engine's LVT cells to SLVT in a copy:
 #   make check-bad-inputs
 #   make design-figures CHECK_ENGINE_FIGURES_DB=build/checks/bad/jpe_engine_slvt.odb
 CHECK_ENGINE_FLOORPLAN_DB ?= build/jpe_engine/1_floorplan.odb

@@ -26,11 +26,18 @@ foreach part {engine_floorplan engine top} {
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^(\w+) (\S+)$} $line -> name value]} {
       dict set figures $part $name $value
+    } elseif {[string trim $line] ne ""} {
+      puts "design_figures: FAIL, unread line in $path: $line"
+      exit 1
     }
   }
   close $channel
 }
 proc figure {part name} {
+  if {![dict exists $::figures $part $name]} {
+    puts "design_figures: FAIL, no $name in $::folder/$part.txt"
+    exit 1
+  }
   dict get $::figures $part $name
 }
 
@@ -60,19 +67,46 @@ set corners [figure top outline_vertices]
 result [expr {$corners == 6 && $area < $box_area}] "L outline area" \
   [format "%.0f um2 in %d corners, bounding box %.0f um2" $area $corners $box_area]
 
-# SLVT share at each level and in total
-set engine_cells [figure engine cells]
-set top_cells [figure top cells]
-set engine_slvt [figure engine slvt_cells]
-set top_slvt [figure top slvt_cells]
+# Functional and spare cells of each level and of the block
+# The block is every engine and the top. Spare cells stay out of the size
+# target and the register counts.
+set engine_cells [figure engine functional_cells]
+set top_cells [figure top functional_cells]
+set engine_spares [figure engine spare_cells]
+set top_spares [figure top spare_cells]
 set all_cells [expr {$engines * $engine_cells + $top_cells}]
-set all_slvt [expr {$engines * $engine_slvt + $top_slvt}]
-foreach {name slvt cells} [list "SLVT share, engine" $engine_slvt $engine_cells "SLVT share, top" $top_slvt $top_cells "SLVT share, total" $all_slvt $all_cells] {
-  set share [expr {100.0 * $slvt / $cells}]
-  result [expr {$share <= $slvt_limit}] $name [format "%.1f%% (%d of %d cells), limit %.1f%%" $share $slvt $cells $slvt_limit]
+set all_spares [expr {$engines * $engine_spares + $top_spares}]
+puts [format "design_figures: %-24s %10s %8s %10s %10s" "cells" functional spare total registers]
+foreach {name functional spare registers} [list \
+    "engine" $engine_cells $engine_spares [figure engine registers] \
+    "top" $top_cells $top_spares [figure top registers] \
+    "block, $engines engines and top" $all_cells $all_spares \
+    [expr {$engines * [figure engine registers] + [figure top registers]}]] {
+  puts [format "design_figures: %-24s %10d %8d %10d %10d" $name $functional $spare [expr {$functional + $spare}] $registers]
 }
 
-# Scan chain balance at each level
+# SLVT share at each level and in total
+# The share is taken of the functional cells and of all placed cells, and
+# the larger one is judged, so that LVT spares cannot dilute it.
+set engine_slvt [figure engine slvt_cells]
+set top_slvt [figure top slvt_cells]
+set all_slvt [expr {$engines * $engine_slvt + $top_slvt}]
+set all_spare_slvt [expr {$engines * [figure engine spare_slvt_cells] + [figure top spare_slvt_cells]}]
+foreach {name slvt cells spare_slvt spares} [list \
+    "SLVT share, engine" $engine_slvt $engine_cells [figure engine spare_slvt_cells] $engine_spares \
+    "SLVT share, top" $top_slvt $top_cells [figure top spare_slvt_cells] $top_spares \
+    "SLVT share, total" $all_slvt $all_cells $all_spare_slvt $all_spares] {
+  set share [expr {100.0 * $slvt / $cells}]
+  set placed_share [expr {100.0 * ($slvt + $spare_slvt) / ($cells + $spares)}]
+  result [expr {max($share, $placed_share) <= $slvt_limit}] $name \
+    [format "%.1f%% (%d of %d functional cells), %.1f%% with the spares, limit %.1f%%" \
+      $share $slvt $cells $placed_share $slvt_limit]
+}
+
+# Scan chain balance and chain flops at each level
+# Every functional scan flop must stand on exactly one chain and no spare
+# flop on any. A top chain also counts the flops of its engine segment.
+set chain_flops {}
 foreach level {jpe_engine jpe_top} {
   set path $chain_folder/$level.hex
   if {![file exists $path]} {
@@ -87,6 +121,20 @@ foreach level {jpe_engine jpe_top} {
   set spread [expr {100.0 * ($longest - $shortest) / $longest}]
   result [expr {$spread <= 2.0}] "scan balance, $level" \
     [format "%d chains of %d to %d flops, shortest %.2f%% under the longest, limit 2%%" [llength $lengths] $shortest $longest $spread]
+  dict set chain_flops $level [::tcl::mathop::+ {*}$lengths]
+}
+if {[dict exists $chain_flops jpe_engine]} {
+  set on_chains [dict get $chain_flops jpe_engine]
+  set flops [figure engine scan_flops]
+  result [expr {$on_chains == $flops}] "chain flops, jpe_engine" \
+    [format "%d on the chains, %d scan flops in the database, %d spare flops" $on_chains $flops [figure engine spare_flops]]
+  if {[dict exists $chain_flops jpe_top]} {
+    set on_chains [expr {[dict get $chain_flops jpe_top] - $engines * [dict get $chain_flops jpe_engine]}]
+    set flops [figure top scan_flops]
+    result [expr {$on_chains == $flops}] "chain flops, jpe_top" \
+      [format "%d on the chains besides the engines', %d scan flops in the database, %d spare flops" \
+        $on_chains $flops [figure top spare_flops]]
+  }
 }
 
 # Stitching share of the wire length
@@ -102,7 +150,7 @@ set stitch [expr {$engines * [figure engine stitch_length_um] + [figure top stit
 set wire [expr {$engines * [figure engine wire_length_um] + [figure top wire_length_um]}]
 result [expr {100.0 * $stitch / $wire < 6.0}] "stitching, all levels" [format "%.2f%% of %.0f um, limit 6%%" [expr {100.0 * $stitch / $wire}] $wire]
 
-# Cells of all levels against 320,000
+# Functional cells of all levels against 320,000
 # The engine count must be the one in 5 to 8 whose total comes nearest.
 set nearest $engines
 foreach count {5 6 7 8} {
@@ -111,12 +159,14 @@ foreach count {5 6 7 8} {
     set nearest $count
   }
 }
-result [expr {$nearest == $engines}] "cells of all levels" \
-  [format "%d = %d x %d + %d, %+.1f%% from 320,000; %d engines would come nearest; %d SRAMs" \
+result [expr {$nearest == $engines}] "functional cells" \
+  [format "%d = %d x %d + %d, %+.1f%% from 320,000; %d engines would come nearest; %d spare cells besides; %d SRAMs" \
     $all_cells $engines $engine_cells $top_cells [expr {100.0 * ($all_cells - 320000) / 320000}] $nearest \
-    [expr {$engines * [figure engine macros]}]]
+    $all_spares [expr {$engines * [figure engine macros]}]]
 
-puts "FIGURE all_levels_cells $all_cells"
+puts "FIGURE functional_cells $all_cells"
+puts "FIGURE spare_cells $all_spares"
+puts "FIGURE placed_cells [expr {$all_cells + $all_spares}]"
 puts [format "FIGURE slvt_share_pct %.2f" [expr {100.0 * $all_slvt / $all_cells}]]
 if {$failures > 0} {
   puts "design_figures: FAIL, $failures targets missed"

@@ -9,37 +9,65 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set figures {}
 
 # Count cells by kind, leaving out taps, fill and decaps
+# Spare cells (spare_*) are counted apart from the functional cells, and
+# their flops stay out of the register and scan flop counts.
 set cells 0
+set spare_cells 0
 set slvt 0
+set spare_slvt 0
 set cell_area 0.0
+set spare_area 0.0
+set registers 0
+set scan_flops 0
+set spare_flops 0
 set macros 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set master_name [$master getName]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     incr macros
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match DECAP* [$master getName]]} {
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match DECAP* $master_name]} {
+    continue
+  }
+  set register [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} $master_name]
+  set slvt_cell [string match *_SL $master_name]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_slvt $slvt_cell
+    incr spare_flops $register
     continue
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
+  incr slvt $slvt_cell
+  incr registers $register
+  if {[string match SDF* $master_name]} {
+    incr scan_flops
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-dict set figures cells $cells
+set placed_area [expr {$cell_area + $spare_area + $macro_area}]
+dict set figures functional_cells $cells
+dict set figures spare_cells $spare_cells
+dict set figures placed_cells [expr {$cells + $spare_cells}]
 dict set figures slvt_cells $slvt
+dict set figures spare_slvt_cells $spare_slvt
+dict set figures registers $registers
+dict set figures scan_flops $scan_flops
+dict set figures spare_flops $spare_flops
 dict set figures macros $macros
 dict set figures cell_area_um2 [format %.1f $cell_area]
+dict set figures spare_area_um2 [format %.1f $spare_area]
 dict set figures macro_area_um2 [format %.1f $macro_area]
 dict set figures core_area_um2 [format %.1f $core_area]
-dict set figures utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+dict set figures utilization_pct [format %.2f [expr {100 * $placed_area / $core_area}]]
 
 # Measure the outline as a polygon and as its bounding box
 # A rectangle comes back closed, with its first corner repeated at the end.
@@ -60,9 +88,14 @@ dict set figures outline_box_area_um2 [format %.1f [expr {[$die dx] * [$die dy] 
 
 # Tell a scan input from a functional one
 # Scan data enter flops on SI, lockup latches on D, engines on scan_in and
-# leave the level on its scan_out ports.
+# leave the level on its scan_out ports. A spare flop's SI is tied low and
+# is no scan input.
 proc scan_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set master [$inst getMaster]
   set pin [[$iterm getMTerm] getName]
   if {[$master isBlock]} {
     return [string match scan_in* $pin]

@@ -21,9 +21,13 @@ ROUND_GATE_CASE_FILES := $(foreach case,$(subst $(round_gate_comma), ,$(ROUND_GA
   $(addprefix $(ROUND_GATE_CASE_ROOT)/$(case)/,count.hex beats.hex rows.hex program.hex))
 ROUND_GATE_PLUSARGS := +test=directed +cases=$(ROUND_GATE_CASES) +case_root=$(ROUND_GATE_CASE_ROOT)
 
-# Release 1.1's engine gives null for a number with more fraction digits
-# than the scale. The engine flow's start layout is that engine.
-ROUND_GATE_BAD_NETLIST ?= build/jpe_engine/8_final.v
+# The bad engine is a copy of the final netlist with the D input of its
+# round-up register tied low, so the rounding unit is never added.
+# Synthesis keeps each register's polarity, so a low D holds the RTL
+# register at 0. ROUND_GATE_BAD_SOURCE names another netlist to cut.
+ROUND_GATE_BAD_SOURCE ?= $(CHECK_FINAL_ENGINE_NETLIST)
+ROUND_GATE_BAD_REGISTER ?= u_extract_cast.stage3_round$$_DFF_P_
+ROUND_GATE_BAD_NETLIST := $(ROUND_GATE)/jpe_engine_round_cut.v
 
 # Run the bench on one engine view and judge its rows: $(call round_gate_run,RUN,ENGINE,OUTCOME)
 define round_gate_run
@@ -48,8 +52,9 @@ endef
 round-gate: $(CHECK_CELLS)
 	$(call round_gate_run,round_gate,$(ROUND_GATE_ENGINE),pass)
 
-# Release 1.1's engine must fail on the rounding rows, and only there
+# The engine without its rounding must fail on the rounding rows, and only there
 round-gate-bad: $(CHECK_CELLS)
+	tclsh checks/tie_register.tcl $(ROUND_GATE_BAD_SOURCE) $(ROUND_GATE_BAD_NETLIST) '$(ROUND_GATE_BAD_REGISTER)' D
 	$(call round_gate_run,round_gate_bad,$(ROUND_GATE_BAD_NETLIST),fail)
 
 endif

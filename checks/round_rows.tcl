@@ -54,6 +54,26 @@ foreach name $cases {
   incr total_values $values
 }
 
+# Tell whether an engine without its rounding explains a wrong column
+# Such an engine drops the unit that the first dropped digit adds, so a
+# value comes out one unit nearer zero. A value that overflows only once
+# rounded comes out as the INT64 limit on its side, where null was due.
+proc signed {hex} {
+  set value [expr {"0x$hex"}]
+  expr {$value >= 2**63 ? $value - 2**64 : $value}
+}
+proc unrounded {want want_null got got_null} {
+  if {$got_null ne "0"} {
+    return 0
+  }
+  set got [signed $got]
+  if {$want_null eq "1"} {
+    return [expr {$got == 2**63 - 1 || $got == -2**63}]
+  }
+  set want [signed $want]
+  expr {($want > 0 && $got == $want - 1) || ($want < 0 && $got == $want + 1)}
+}
+
 # Sort the log's lines into the rounding cases and everything else
 if {![file readable $log]} {
   puts "$run: FAIL, no log $log"
@@ -95,7 +115,7 @@ foreach line [split $text \n] {
       $line -> name want want_null got got_null]} {
     if {[dict exists $done $name]} {
       incr columns_shown
-      if {!($want_null eq "0" && $got_null eq "1" && [regexp {^0+$} $got])} {
+      if {![unrounded $want $want_null $got $got_null]} {
         lappend columns_unexpected $line
       }
     }
@@ -174,8 +194,7 @@ if {$outcome eq "pass"} {
 }
 
 # Judge a run that must fail on the rounding rows alone. Every column that
-# the bench prints must be a value that came out null, as release 1.1 gives
-# for a number with more fraction digits than the scale.
+# the bench prints must be one that the missing rounding explains.
 set reasons {}
 if {$status == 0} {
   lappend reasons "the simulation ended without an error"
@@ -193,10 +212,10 @@ if {$columns_shown == 0} {
   lappend reasons "the bench printed no mismatching column"
 }
 foreach line $columns_unexpected {
-  puts "$run: not a null in place of a rounded value: $line"
+  puts "$run: not explained by the missing rounding: $line"
 }
 if {[llength $columns_unexpected] > 0} {
-  lappend reasons "printed columns other than a null in place of a rounded value: [llength $columns_unexpected]"
+  lappend reasons "[llength $columns_unexpected] printed columns that the missing rounding does not explain"
 }
 if {[llength $unfinished] > 0 && !$stopped} {
   lappend reasons "unfinished cases [join $unfinished ,] without the bench's limit"
@@ -206,5 +225,5 @@ if {[llength $reasons] > 0} {
   exit 1
 }
 puts "$run: PASS, the check failed as expected: $total_bad_rows of $rows_ran rounding rows mismatched\
-  ($total_bad_columns columns), every printed column null where the rounding gives a value"
+  ($total_bad_columns columns), each of the $columns_shown printed columns explained by the missing rounding"
 exit 0
