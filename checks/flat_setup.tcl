@@ -68,6 +68,68 @@ foreach {name fanout} $fanouts {
   }
 }
 
+# Count flat port budgets from each clock's arrival at the ports.
+# The constraints count them from the register nearest the mean clock
+# arrival, and over both levels that register moves with any change in
+# either level.
+if {$level eq "flat"} {
+  source flow/top/flat_reference.tcl
+
+  # Budget a port against a virtual copy of its clock, edged at the arrival
+  proc at_port_arrival {clock} {
+    set copy ${clock}_ports
+    if {!$::propagated} {
+      puts "flat_setup: port budgets of $clock count from its ideal edge"
+      return [list -clock $clock]
+    }
+    if {[llength [get_clocks -quiet $copy]] == 0} {
+      if {![dict exists $::port_arrival $clock $::corner]} {
+        error "flat_setup: no port arrival of $clock at $::corner"
+      }
+      set arrival [dict get $::port_arrival $clock $::corner]
+      set real [lindex [get_clocks $clock] 0]
+      create_clock -name $copy -period [get_property $real period] \
+        -waveform [lmap edge [$real waveform] {sta::time_sta_ui $edge}]
+      set_clock_latency -source $arrival [get_clocks $copy]
+      foreach {check value} [clock_uncertainty $clock] {
+        set_clock_uncertainty -$check $value [get_clocks $copy]
+      }
+      puts [format "flat_setup: port budgets of %s count from %s, %.1f ps after the clock edge at %s" \
+        $clock $copy $arrival $::corner]
+    }
+    list -clock $copy
+  }
+
+  # Read a clock's setup and hold uncertainty back from the constraints
+  proc clock_uncertainty {clock} {
+    set channel [file tempfile path]
+    close $channel
+    write_sdc $path
+    set channel [open $path]
+    set found {}
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^set_clock_uncertainty -(setup|hold) ([-0-9.]+) \{?([^ {}]+)\}?$} $line -> check value name]
+          && $name eq $clock} {
+        dict set found $check $value
+      }
+    }
+    close $channel
+    file delete $path
+    if {[dict size $found] != 2} {
+      error "flat_setup: no setup and hold uncertainty of $clock in the constraints"
+    }
+    return $found
+  }
+
+  # Put the replacement back after every source command.
+  # The helper that the constraints source defines at_mean_arrival afresh.
+  trace add execution source leave {apply {{command code result operation} {
+    if {[info procs ::at_mean_arrival] ne "" && [info body ::at_mean_arrival] ne {at_port_arrival $clock}} {
+      proc ::at_mean_arrival {clock} {at_port_arrival $clock}
+    }
+  }}}
+}
+
 # Read the mode's constraints, with propagated clocks once every level has a tree
 # Without a tree at some level the clocks stay ideal everywhere, because a
 # propagated clock would carry the unbuffered net's delay into every copy.
@@ -76,11 +138,16 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
+set real_clocks [lmap clock [all_clocks] {expr {[$clock is_virtual] ? [continue] : $clock}}]
 if {$propagated} {
-  set_propagated_clock [all_clocks]
+  set_propagated_clock $real_clocks
   puts "flat_setup: clocks propagated"
 } else {
   puts "flat_setup: NOTE clocks ideal, no clock tree at the [join $untreed { and }] level"
+}
+if {$level eq "flat" && $propagated && [llength [get_clocks -quiet *_ports]] == 0} {
+  puts "flat_setup: FAIL, no port budget counts from a port arrival"
+  exit 1
 }
 
 # Widen the derates on the macros, which have a typical view only

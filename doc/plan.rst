@@ -571,6 +571,74 @@ Three structures cross between the clocks, and nothing else does:
 * ``bist_cdc`` carries the BIST request level from ``tck`` to ``clk``, where
   its rising edge is detected, and the done flag and the held fail flags back.
 
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing check, which times the top and every engine copy as one
+netlist, counts each port budget from a fixed arrival of the clock at the
+ports. Each port path is timed from or to a virtual copy of its clock with
+the same period and uncertainty, whose edge comes at the arrival below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Clock
+     - SS
+     - FF
+     - Derivation
+   * - ``clk``
+     - 470 ps
+     - 290 ps
+     - Core tree to the engines' clock pins (307.5 and 194.4 ps, mean of the
+       eight), plus the engine view's mean insertion at the pins' slew of
+       31 and 15 ps (160.1 and 97.0 ps)
+   * - ``scan_clk``
+     - 415 ps
+     - 255 ps
+     - The same tree entered from the test clock's port (256.4 and 159.0 ps
+       to the engines' pins), plus the same view insertion
+   * - ``hclk``
+     - 265 ps
+     - 165 ps
+     - Mean insertion of the fabric tree (263.7 and 166.4 ps)
+   * - ``tck``
+     - 265 ps
+     - 160 ps
+     - Mean insertion of the TAP tree (266.5 and 160.4 ps)
+
+The core tree starts each engine early by the insertion delay that the
+engine's timing view gives, and balances the top's registers to the engines'
+registers. The sum of the two parts is therefore the designed arrival at
+every register of the core clock, the port registers included. The parts
+were read on release 1.2's layout, and each figure is rounded to 5 ps. On
+that layout the mean arrivals of the stream port registers lie 2 to 13 ps
+from the figures, well inside the 35.7 ps (5% of the core period) that the
+port-skew check allows them from the mean arrival. The figures stay fixed
+until the clock tree plan changes, and you then derive them again in the
+same way.
+
+The figure is an edge at the block's boundary, so no derate applies to it
+and no clock path is common to it and a port register. The registers' own
+clock paths keep their derates as usual.
+
+A defined figure replaces the rule of the constraints, which count a budget
+from the register nearest the mean clock arrival. Over both levels that mean
+counts about 58,000 registers, the nearest of which lie thousandths of a
+picosecond apart, so a change anywhere in either level picks another
+register, often in another engine. A port's required time then follows the
+clock path that the new register shares with the port register. Release
+1.2's engine ECO moved the reference from engine 6 to engine 2. The clock
+path that it shared with ``u_row_pack.read_select[5]`` became two buffers
+shorter, and the reconvergence credit fell from 36.5 to 24.3 ps, so
+``m_axis_tdata[175]`` lost 11.8 ps with no change on its own path. With the
+figure, a port's required time moves only when the figure is changed.
+
+The top's ECO stage holds its port paths to the same figure. For its own
+session it raises each setup budget of a core clock port by the amount that
+the figure lies outside the early and late arrival of the top's reference
+register, plus 1 ps.
+
 
 Memories
 --------

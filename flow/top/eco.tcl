@@ -33,28 +33,30 @@ puts [format "eco: before, setup %.1f ps (TNS %.1f ps) at ss, hold %.1f ps at ss
   $wns_before [sta::total_negative_slack -max -corner ss] \
   [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
 
-# Hold the port paths to the flat check's reference register.
-# Port budgets count from the register nearest the mean clock arrival.
-# Over both levels that register is another one than the top's own, and
-# with the derates its late and early arrivals differ from the top's by
-# more than the means do (layout I: 586.3 against 571.9 ps late at the
-# slow corner, means 548.2 ps on both). The flat reference stage reads it
-# from the routed top and the final engine. For this session every setup
-# budget of the core clock's ports grows by the difference, so that setup
-# and hold repair both keep it, and the budgets are put back before the
-# stage's own figures are written.
+# Hold the port paths to the flat check's port arrival.
+# Port budgets count from the register nearest the mean clock arrival,
+# whose early and late arrivals carry the derates of its own clock path
+# (layout L: 438.6 to 505.9 ps at the slow corner). The flat check counts
+# them from the core clock's fixed arrival at the ports instead, which the
+# flat reference stage writes. For this session every setup budget of the
+# core clock's ports grows by the amount that the fixed arrival lies
+# outside the register's, so that setup and hold repair both keep it, and
+# the budgets are put back before the stage's own figures are written.
 set channel [open $::env(FLAT_REFERENCE)]
-lassign [read $channel] flat_pin flat_early flat_late
+lassign [read $channel] flat_clock flat_corner flat_arrival
 close $channel
+if {$flat_clock ne "clk" || $flat_corner ne "ss" || ![string is double -strict $flat_arrival]} {
+  error "eco: $::env(FLAT_REFERENCE) holds no arrival of clk at ss"
+}
 set top_pin [lindex [at_mean_arrival clk] end]
 with_output_to_variable text {report_arrival -scene ss -digits 6 [get_pins $top_pin]}
 if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> top_early top_late]} {
-  error "eco: no clock arrival at the reference $top_pin"
+  error "eco: no clock arrival at the reference [get_full_name $top_pin]"
 }
-set input_margin [expr {max(0.0, $flat_late - $top_late) + 1.0}]
-set output_margin [expr {max(0.0, $top_early - $flat_early) + 1.0}]
-puts [format "eco: reference %s at %.1f to %.1f ps, flat reference at %.1f to %.1f ps; input margin %.1f ps, output margin %.1f ps" \
-  $top_pin $top_early $top_late $flat_early $flat_late $input_margin $output_margin]
+set input_margin [expr {max(0.0, $flat_arrival - $top_late) + 1.0}]
+set output_margin [expr {max(0.0, $top_early - $flat_arrival) + 1.0}]
+puts [format "eco: reference %s at %.1f to %.1f ps, flat check's port arrival %.1f ps; input margin %.1f ps, output margin %.1f ps" \
+  [get_full_name $top_pin] $top_early $top_late $flat_arrival $input_margin $output_margin]
 write_sdc $out/${to}_budgets.sdc
 set channel [open $out/${to}_budgets.sdc]
 set budgets {}

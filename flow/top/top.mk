@@ -143,17 +143,12 @@ top-final: top-route engine-gds
 	  python3 flow/common/gds.py --def $(TOP_BUILD)/6_final.def --top $(TOP) $(TOP_GDS_ARGS) \
 	  --empty 'fakeram.*' --blocks $(ENGINE) --out $(TOP_BUILD)/6_final.gds
 
-# Read the flat check's reference register on the routed top and the
-# final engine, for the port budgets of the ECO stage
-FLAT_REFERENCE := $(TOP_BUILD)/6_final_flat_reference.txt
-top-flat-reference: top-final
-	@$(STAGE) top-flat-reference $(TOP_BUILD) \
-	  "flow/top/flat_reference.tcl checks/flat_setup.tcl $(TOP_SDC) $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
-	   $(ENGINE_FINAL).v $(ENGINE_FINAL).spef" \
-	  "$(FLAT_REFERENCE)" -- \
-	  env LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" ENGINE_NETLIST=$(ENGINE_FINAL).v ENGINE_SPEF=$(ENGINE_FINAL).spef \
-	  TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef LEVEL=flat MODE=func CORNER=ss \
-	  SDC=$(TOP_SDC) FLAT_REFERENCE=$(FLAT_REFERENCE) $(PNR_RUN) flow/top/flat_reference.tcl
+# Write the flat check's core clock arrival at the ports, for the port
+# budgets of the ECO stage
+FLAT_REFERENCE := $(TOP_BUILD)/flat_port_arrival.txt
+top-flat-reference:
+	@$(STAGE) top-flat-reference $(TOP_BUILD) "flow/top/flat_reference.tcl" "$(FLAT_REFERENCE)" -- \
+	  tclsh flow/top/flat_reference.tcl $(FLAT_REFERENCE)
 
 # Repair the last setup misses on the routed layout, in two rounds.
 # The second round times the first round's own extraction, so that it
