@@ -48,7 +48,7 @@ engine-synth:
 
 engine-floorplan: engine-synth
 	@$(STAGE) engine-floorplan $(ENGINE_BUILD) \
-	  "flow/engine/floorplan.tcl flow/common/timing.tcl flow/common/constraints.tcl flow/common/summary.tcl $(ENGINE_NETLIST) $(ENGINE_SDC_ALL)" \
+	  "flow/engine/floorplan.tcl flow/engine/pins.txt flow/common/timing.tcl flow/common/constraints.tcl flow/common/summary.tcl $(ENGINE_NETLIST) $(ENGINE_SDC_ALL)" \
 	  "$(ENGINE_BUILD)/1_floorplan.odb" -- \
 	  env $(ENGINE_LAYOUT_ENV) $(PNR_RUN) flow/engine/floorplan.tcl
 

@@ -122,44 +122,30 @@ tapcell -distance 25 \
   -halo_width_x 2 \
   -halo_width_y 2
 
-# Place the pins on the south edge, grouped by interface
-# From west to east: test and BIST, results, credits, the clock, and the
-# input trunk, centred on the edge. Each group gets a fifth more than two
-# M5 tracks a pin.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Place the pins where releases 1.1 and 1.2 have them
+# The table holds every pin's M5 shape on the south edge, grouped by
+# interface from west to east: test and BIST, results, credits, the clock
+# and the input trunk. The top's wires and integration's floorplan end on
+# these shapes, so a new netlist must not move them.
+set pin_table flow/engine/pins.txt
+set channel [open $pin_table]
+set placed {}
+foreach line [split [read $channel] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign $line name layer x y width height
+  if {[llength [get_ports -quiet $name]] != 1} {
+    error "floorplan: $pin_table names $name, which the netlist lacks"
   }
-  return $names
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name 1
 }
-set groups [list \
-  test [port_names {scan_en test_mode scan_in* scan_out* rst_n bist_start bist_done bist_fail*}] \
-  result [port_names {res_data* res_column* res_null res_last res_valid}] \
-  credit [port_names {in_credit res_credit}] \
-  clock [port_names {clk}] \
-  trunk [port_names {in_data* in_bytes* in_valid in_last in_prog in_prog_addr*}]]
-set widths {}
-set total 0.0
-foreach {group names} $groups {
-  set width [expr {[llength $names] * 2 * 0.048 * 1.2 + 0.5}]
-  dict set widths $group $width
-  set total [expr {$total + $width}]
+close $channel
+foreach port [get_ports *] {
+  if {![dict exists $placed [get_full_name $port]]} {
+    error "floorplan: no place for pin [get_full_name $port] in $pin_table"
+  }
 }
-set start [expr {$die_width / 2 - $total / 2}]
-if {$start < $free_left || $start + $total > $free_right} {
-  error "floorplan: the pins need more than the edge between the macro columns"
-}
-foreach {group names} $groups {
-  set end [expr {$start + [dict get $widths $group]}]
-  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $start $end]
-  puts [format "floorplan: %s pins from %.1f to %.1f um" $group $start $end]
-  set start $end
-}
-place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:* -exclude right:* -exclude top:*
+puts "floorplan: [dict size $placed] pins placed from $pin_table"
 
 write_db $out/1_floorplan.odb
 puts "floorplan: wrote $out/1_floorplan.odb"
