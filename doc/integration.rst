@@ -263,12 +263,15 @@ connecting ``tdo`` of one to ``tdi`` of the next, with ``tck``, ``tms`` and
      - BYPASS
      - Bypass, 1 bit. Every other code also selects it.
 
-The IDCODE value is the ``jpe_top`` parameter ``IDCODE``, whose default is
-32'h14A5_0001 (version 4'h1, part number 16'h4A50, manufacturer 11'h000 and
-the fixed bit 1). The manufacturer field is a placeholder, so you must set
-the parameter to the chip's manufacturer code, part number and version. The
-ID register at AHB-Lite offset 0x000 reads the same value. Give each instance
-its own value if your test software must tell them apart.
+The part number and manufacturer fields of IDCODE come from the
+``jpe_top`` parameter ``IDCODE``, whose default is 32'h04A5_0001 (part
+number 16'h4A50, manufacturer 11'h000 and the fixed bit 1). The
+manufacturer field is a placeholder, so you must set the parameter to the
+chip's manufacturer code and part number. Bits 31:28 of the parameter are
+ignored. The version field comes from four revision cells and reads 4'h2
+in release 1.3, so the default block reads 32'h24A5_0001. The ID register
+at AHB-Lite offset 0x000 reads the same value. Give each instance its own
+parameter if your test software must tell them apart.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +336,8 @@ and passes only if every check refuses its copy.
        modes, one session a corner, with no driving cells and no derates.
        The SRAM timing inside is typical-only at every corner.
    * - ``jpe_engine_{ss,tt,ff}.lib``
-     - The models of the engine after the release 1.2 ECO, which the top is
-       timed against. The top was laid out against release 1.1's models,
-       whose abstract is the same.
+     - The models of the engine partition that the top was laid out and
+       timed against
    * - ``jpe_top.v``, ``jpe_engine.v``
      - Final netlists of the top and of the engine partition
    * - ``jpe_top_{ss,tt,ff}.spef``, ``jpe_engine_{ss,tt,ff}.spef``
@@ -350,72 +352,109 @@ and passes only if every check refuses its copy.
    * - ``jpe_top_bist.json``, ``jpe_top_bist.txt``
      - TAP instructions, MBIST_STATUS layout and the macro behind each fail
        flag
+   * - ``jpe_top_spares.csv``, ``jpe_engine_spares.csv``
+     - Every spare cell of each level with its cell, place (lower left,
+       um) and group, for a metal-only change
 
 
-Release 1.2 ECO
----------------
+Spare cells and metal-only changes
+----------------------------------
 
-Release 1.2 changes one rule of the specification: a DECIMAL64 cast rounds
-to the step's scale, half away from zero, where release 1.1 gave null. The
-change was made as a functional ECO on release 1.1's routed layouts, so
-the outline, pins, abstract, floorplan and constraints that you took from
-release 1.1 stay valid. The engine's GDS, netlist, parasitics and timing
-views change, and so does the top's GDS, which holds the engines. The
-top's own cells, wires and pins are release 1.1's, and its DEF, netlist
-and parasitics equal release 1.1's byte for byte.
-
-The build starts from release 1.1. Since ``rtl/`` now holds the changed
-cast stage, the engine layout is built from release 1.1's synthesized
-engine netlist, committed as ``eco/start/jpe_engine.v``. That file was
-written by the synthesis stage of commit 65aa073 and is the start's only
-generated input. The top is synthesized from ``rtl/`` as before, because
-its own RTL is unchanged and the engines are black boxes to it. The start
-must then equal release 1.1's results, whose SHA-256 sums are committed in
-``eco/start/jpe_engine.sha256`` and ``eco/start/jpe_top.sha256`` (a GDS is
-hashed without its date records). ``engine-start-check`` and
-``top-start-check`` stop the build, and with it the ECO and CI, on any
-difference.
+Both levels carry groups of spare cells, so that a fix after the base
+layers are frozen needs only new metal and vias. The groups were placed
+and fixed ahead of placement, so every other cell, the power grid and the
+tap cells stand around them. Every register and clock gate of a level lies
+within 25 um (x plus y) of a group that holds one cell of each kind. The
+specification, section Spare cells, gives each group's content and how it
+was derived. ``jpe_engine_spares.csv`` and ``jpe_top_spares.csv`` list them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 22 78
 
-   * - Stage
-     - What it does
-   * - ``engine-synth``
-     - Synthesizes the changed RTL into ``build/jpe_engine/synth``
-   * - ``engine-patch-check``
-     - Derives the netlist patch with ``eco/derive_patch.py`` and fails
-       unless it equals the committed ``eco/jpe_engine.patch``
-   * - ``engine-eco``
-     - Applies the patch to a copy of the routed start and writes
-       ``9_eco.{odb,def,v,spef}``
-   * - ``engine-eco-gds``, ``engine-eco-views``
-     - Write ``9_eco.gds`` and the views in ``eco_views/``, one timing view
-       a corner
-   * - ``top-retime``
-     - Times the top's start on the new engine views in every mode and
-       corner, stops on any miss, and writes ``8_final`` with the start's
-       DEF, netlist and parasitics and a GDS with the new engine
+   * - Kind
+     - Use in a metal-only change
+   * - ``inv``, ``buf``
+     - Invert or buffer a signal, or drive a long new wire
+   * - ``nand2``, ``nor2``, ``aoi``, ``oai``
+     - New gating, an added term or a changed condition
+   * - ``xor2``, ``xnor2``
+     - Compare or invert a bit under control
+   * - ``mux2``
+     - An AO22 cell with a group inverter on its select, since ASAP7 has no
+       2:1 multiplexer cell
+   * - ``flop``
+     - An SDFHx1 for a new register. Tie SE low or hook SI into a chain.
+   * - ``tielo``, ``tiehi``
+     - The ``tielo`` cells hold every spare input low, at most 16 inputs
+       each. The ``tiehi`` cell is free for a constant 1.
 
-The patch is derived, not written by hand. Registers, macro inputs and
-output ports are paired by name between the start's netlist and the
-changed RTL's, and each net gets a signature from random values on the
-registers, inputs and macro outputs. An endpoint has changed when its
-signature differs or when its cone holds a register that only one side
-has. Each changed endpoint's new cone is copied down to nets whose
-signature the start already holds, start logic that then drives nothing
-is removed, and registers that the RTL drops or adds are taken out of or
-stitched into their scan chain. The patch lists every removal,
-connection and new cell. Signatures only propose the patch: the
-equivalence checks prove the result against the changed RTL.
+Every spare input is tied low through its group's ``tielo`` cells, every
+output is open, and the flops' clock pins are held low, so the spares load
+no clock tree and lie on no scan chain. Their leakage is in the power
+figures. Each spare and its tie nets carry the do-not-touch flag, so repair,
+resizing and the clock tree leave them alone. To use a spare, you
+disconnect its inputs from the tie net, connect them and its output to the
+nets of the fix, and route those nets again. The engine's list holds one
+layout that all eight slots share, so a change in it applies to every
+engine.
 
-The ECO stage locks every start cell, legalizes the new cells into free
-sites next to the cones that they serve, takes out fill only where a new
-cell overlaps it, repairs timing on the changed nets alone and routes the
-changed nets with incremental global and detailed routing. The engine's
-scan chains now hold 1,525, 1,524, 1,519 and 1,525 flops, within the 2%
-balance.
+A spare flop needs more than its data pins:
+
+* Its clock pin moves from the tie net to a clock leaf net of its domain,
+  and that leaf's slew and skew must be timed again.
+* SDFHx1 has only the inverted output QN. Take the true value from a
+  group inverter, or invert the data ahead of D.
+* It has no reset. A synchronous reset to 0 takes a NAND2 ahead of D:
+  with D = NAND2(data, reset_n), QN follows the data while ``reset_n`` is
+  high and is 0 after a clock edge with ``reset_n`` low. A load enable
+  takes the AO22 and an inverter, so a register with both uses most of a
+  top group.
+* Leave it off the scan chains unless the chain stays in one clock
+  domain. No group holds a lockup latch, and a new chain element changes
+  the chain definition, which the flow then writes again with the scan
+  shift simulation.
+
+A hold fix can use the group's BUFx2 and inverter pairs, about one buffer
+stage a group. A fix of more than two bits in the top's 12 um channels
+reaches over two or three groups, because the groups there stand about
+30 um apart.
+
+The IDCODE version field comes from four revision cells. Each bit is a
+TIEHIx1 and a TIELOx1 standing side by side at the top's west edge, near
+the ``tck`` pin. Both are kept through synthesis and layout with the
+do-not-touch flag, and the bit's net reaches one of them through the
+router's lowest layers. A metal-only revision moves the last wire and via
+of each changed bit's net to the other cell's pin and increments the
+version. Going from 4'h2 to 4'h3 moves bit 28 from the low to the high
+cell. The RTL's value in ``jpe_pkg`` changes with it in the ECO's RTL
+patch, so that the equivalence checks still hold. The top's spare list
+names the revision cells under the group ``revision``.
+
+The next ECO
+~~~~~~~~~~~~
+
+The released RTL and scripts stay as they are, so that ``make`` at the
+release's commit rebuilds the released database, checked against the
+release's SHA-256 sums (``runs/release_1_3.sha256``, with
+``eco/manifest.py``). An ECO then takes this form:
+
+#. RTL and test changes are patches in ``eco/``, which make applies to a
+   copy of ``rtl/`` and ``tb/``. The copy is synthesized on its own.
+#. ``eco/derive_patch.py`` compares the copy's netlist with the released
+   final netlist and writes the netlist patch, which is committed and
+   derived again on every build.
+#. An incremental stage (the engine's ``flow/engine/eco.tcl``) applies the
+   patch to a copy of the released routed database and routes only the
+   changed nets. For a metal-only change the stage must map each new cell
+   onto a spare of its kind in place of a new placement, which it does not
+   do yet. The top is timed again on the changed engine views by
+   ``flow/top/retime.tcl``.
+#. Each level gets its own sign-off configuration for the ECO, with the
+   same limits file, a ``[frozen]`` table against the released layout and
+   the ECO's own targets. A metal-only ECO keeps ``base_layers`` and
+   ``placement``, names the spares it uses under ``except``, and has no
+   cell moved.
 
 Sign-off state
 --------------

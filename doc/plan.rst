@@ -895,6 +895,12 @@ engines face their pins south onto the horizontal spine, middle-row engines
 face north onto it, and south-row engines face north onto the 12 um channel,
 which the vertical spine and the channel between the west columns feed.
 
+The engine's pin shapes are fixed by ``flow/engine/pins.txt``, a table
+generated from release 1.2's routed engine, whose pins equal release
+1.1's. A new engine netlist therefore keeps every pin where the top's wires
+and the integration floorplan expect it. The top's pins are placed by
+rule and come out the same for every netlist.
+
 Layers and cells
 ~~~~~~~~~~~~~~~~
 
@@ -902,6 +908,137 @@ The engines route on M1 to M6. The top routes signals on M1 to M7 and uses M8
 and M9 for power only, since the bump grid's straps leave them almost no
 tracks. SLVT cells are at most 25% of the cells, and LVT is the
 main flavor.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells for metal-only changes after the
+base layers are frozen. The spare stage of each level's flow places the
+groups after the tap cells, the power grid and the scan swap and before
+global placement, as fixed cells, so that placement, repair and the tree
+work around them. The grid's rails run along every row, so the spares
+join the supplies as every other cell does. Spare instances are named
+``spare_g<group>_<kind>_<number>``.
+
+A group holds one cell of each kind below, in the cell and drive that the
+level's own netlist uses most for that kind, counted after the scan swap
+over both flavors. Spares are LVT, the flavor of every register, which
+leaks less than SLVT. ASAP7 has no 2:1 multiplexer cell, and synthesis
+builds one from AO22 and an inverter, so the group's multiplexer is an AO22
+with one of the group's inverters on its select, and a group holds at
+least two inverters. The flop is the SDFH that every register of
+the level becomes, so that a register can be added by metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Kind
+     - Cells the level uses
+     - Engine's choice (share of the kind)
+     - Top's choice (share of the kind)
+   * - inv
+     - INVx*
+     - INVx1 (94%)
+     - INVx1 (99%)
+   * - buf
+     - BUFx*
+     - BUFx2 (4 of 4)
+     - BUFx2 (43%)
+   * - nand2
+     - NAND2x*
+     - NAND2x1 (96%)
+     - NAND2x1 (97%)
+   * - nor2
+     - NOR2x*
+     - NOR2x1 (98%)
+     - NOR2x1 (100%)
+   * - aoi
+     - AOI*x*
+     - AOI21x1 (61%)
+     - AOI21x1 (56%)
+   * - oai
+     - OAI*x*
+     - OAI22x1 (80%)
+     - OAI22x1 (51%)
+   * - xor2, xnor2
+     - XOR2x*, XNOR2x*
+     - XOR2x2 (85%), XNOR2x2 (81%)
+     - XOR2x2 (9 of 9), XNOR2x2 (2 of 2)
+   * - mux2
+     - AO22x*
+     - AO22x1 (82%)
+     - AO22x2 (90%)
+   * - flop
+     - SDFHx*
+     - SDFHx1 (100%)
+     - SDFHx1 (100%)
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - one TIELOx1 for every 16 spare inputs, one TIEHIx1
+     - as the engine
+
+Every register and clock gate must lie within 25 um (x plus y) of a group
+that holds every kind. The stage samples the free rows every 2 um and
+chooses group places until every sample lies within 21 um of a group's
+centre, which leaves 4 um for the group's own width and a register's. The
+reach thus sets the number of groups: 29 in the engine, whose logic fills
+one block between the macros, and 96 in the top, whose logic runs along
+narrow channels.
+
+The spare area is measured against the level's functional standard
+cells, that is every standard cell but spares, tap cells and fill. The
+stage aims at 1.8% of the level's cell area after the scan swap, within
+the 1% to 3% that the release asks for. That leaves about 1.5%
+once repair and the tree have added their cells, enough for a few
+hundred gates of fixes in the engine. The budget is shared out over the
+groups. Past one cell of each kind, each added cell goes to the kind that
+is furthest below its share of the level's cells, so the engine's groups
+take 3 inverters and 4 flops. In the top, the least content (two
+inverters and one cell of each other kind) in its groups already takes
+2.7% of the cells after the scan swap, so its groups hold no more.
+
+The figures below are those of ``flow/check/spares.tcl`` on release
+1.3's build, placed and final. The spare area is given against the
+functional cells' area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - Engine
+     - Top
+   * - Groups
+     - 29
+     - 96
+   * - Cells in a group
+     - 19
+     - 14
+   * - Spare cells
+     - 551
+     - 1,344
+   * - Spare area, um2
+     - 79.1
+     - 149.8
+   * - Share, placed and final
+     - 1.59% and 1.50%
+     - 2.31% and 2.22%
+   * - Farthest register or clock gate, placed and final, um
+     - 21.4 and 21.4
+     - 22.1 and 22.0
+
+Every spare input is tied low through the group's own tie cells, and every
+output is left open. The flops' clock pins are tied low, so they load no
+clock tree, and the scan stitch skips them. Spares and their tie nets
+carry the do-not-touch flag. ``make spare-check`` measures reach and area
+on each placed level, and ``make spare-check-bad`` runs the same check on
+a copy of the placed engine whose spare flops are renamed, which must
+fail.
+
+The four revision cell pairs of the IDCODE version field are placed by the
+same stage, fixed and side by side, at the free place nearest the ``tck``
+pin.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -79,8 +79,10 @@ each new cell's place, legalized the new cells, put back every lifted
 filler that no new cell overlaps (2,968 of 3,431) and left the rest of
 the gaps to the final fill. The new cells lie between 34.0, 48.1 and
 58.3, 86.1 um, beside the cast stage's registers. Repair on the changed
-nets alone added no cell and swapped 12 new cells to SLVT. 283 nets were
-routed again, with no router or antenna violation.
+nets alone added no cell and swapped 12 new cells to SLVT. The stage took
+the wires off 283 nets, the new nets and the start nets whose pins
+changed, and routed them again with no router or antenna violation. That
+is the flow's figure (``nets_rerouted`` in ``9_eco_route_summary.txt``).
 
 .. image:: engine_eco.png
    :width: 300px
@@ -189,11 +191,21 @@ Frozen checks
        cell that remains, against release 1.1's routed engine
        (``8_final.def``); the 107 removed cells excepted
      - 6 of 6 items; cells_added 104, cells_removed 107, cells_resized 0,
-       cells_moved 0, nets_rerouted 445
+       cells_moved 0, nets_rerouted 445 (see below)
    * - Top
      - ports, netlist, clock tree and logic, against release 1.1's top
        netlist (``7_eco.v``)
      - 4 of 4 items; cells_added 0, cells_removed 0, cells_resized 0
+
+The sign-off figure nets_rerouted counts every net whose wires differ
+between the start's DEF and the final one. A comparison of the NETS
+sections of ``8_final.def`` and ``9_eco.def`` on the release build gives
+445 as 114 new nets, 113 removed nets and 218 nets of both layouts whose
+wires changed. The flow's 283 counts only the nets that the ECO stage
+handed to the router. The gap is the removed nets, which the flow does
+not count, and start nets that the detailed router moved while it routed
+the others. The comparison did not tell these apart. 445 is the figure
+for the change to the metal layers.
 
 The command refused the top's start DEF (``frozen.start is the final
 layout itself``), since the top's final DEF is byte for byte the start's.
