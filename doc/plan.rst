@@ -588,35 +588,35 @@ the same period and uncertainty, whose edge comes at the arrival below.
      - FF
      - Derivation
    * - ``clk``
+     - 520 ps
+     - 320 ps
+     - Core tree to the engines' clock pins (328.6 and 206.2 ps, mean of the
+       eight), plus the engine view's mean insertion at each pin's slew of
+       15 to 27 and 8.5 to 15 ps (189.7 and 115.2 ps, mean of the eight)
+   * - ``scan_clk``
      - 470 ps
      - 290 ps
-     - Core tree to the engines' clock pins (307.5 and 194.4 ps, mean of the
-       eight), plus the engine view's mean insertion at the pins' slew of
-       31 and 15 ps (160.1 and 97.0 ps)
-   * - ``scan_clk``
-     - 415 ps
-     - 255 ps
-     - The same tree entered from the test clock's port (256.4 and 159.0 ps
+     - The same tree entered from the test clock's port (282.2 and 174.0 ps
        to the engines' pins), plus the same view insertion
    * - ``hclk``
-     - 265 ps
-     - 165 ps
-     - Mean insertion of the fabric tree (263.7 and 166.4 ps)
+     - 185 ps
+     - 115 ps
+     - Mean insertion of the fabric tree (185.8 and 113.0 ps)
    * - ``tck``
-     - 265 ps
-     - 160 ps
-     - Mean insertion of the TAP tree (266.5 and 160.4 ps)
+     - 175 ps
+     - 105 ps
+     - Mean insertion of the TAP tree (174.8 and 106.9 ps)
 
 The core tree starts each engine early by the insertion delay that the
 engine's timing view gives, and balances the top's registers to the engines'
 registers. The sum of the two parts is therefore the designed arrival at
 every register of the core clock, the port registers included. The parts
-were read on release 1.2's layout, and each figure is rounded to 5 ps. On
-that layout the mean arrivals of the stream port registers lie 2 to 13 ps
-from the figures, well inside the 35.7 ps (5% of the core period) that the
-port-skew check allows them from the mean arrival. The figures stay fixed
-until the clock tree plan changes, and you then derive them again in the
-same way.
+were read on release 1.3's layout, and each figure is rounded to 5 ps. On
+that layout the mean arrivals of the stream, AHB and TAP port registers lie
+within 3.5 ps of the figures at both corners, well inside the 35.7 ps (5% of
+the core period) that the port-skew check allows them from the mean arrival.
+The figures stay fixed until the clock tree plan changes, and you then
+derive them again in the same way.
 
 The figure is an edge at the block's boundary, so no derate applies to it
 and no clock path is common to it and a port register. The registers' own
@@ -635,9 +635,15 @@ shorter, and the reconvergence credit fell from 36.5 to 24.3 ps, so
 figure, a port's required time moves only when the figure is changed.
 
 The top's ECO stage holds its port paths to the same figure. For its own
-session it raises each setup budget of a core clock port by the amount that
-the figure lies outside the early and late arrival of the top's reference
-register, plus 1 ps.
+session it raises each setup budget of a core clock input by the amount
+that the figure lies above the late arrival of the top's reference
+register, and each output budget by the amount that the late arrival lies
+above the figure, plus 1 ps each. The constraints credit an output path
+with the clock path that its register shares with the reference register,
+which the flat check does not, and that credit is at most the reference
+register's spread of early and late arrival. On release 1.3's top the
+register arrives at 482.0 to 557.2 ps at SS, so outputs get 38.2 ps, and
+the repair needed only 3 cells for it.
 
 
 Memories

@@ -42,6 +42,11 @@ puts [format "eco: before, setup %.1f ps (TNS %.1f ps) at ss, hold %.1f ps at ss
 # core clock's ports grows by the amount that the fixed arrival lies
 # outside the register's, so that setup and hold repair both keep it, and
 # the budgets are put back before the stage's own figures are written.
+# An output's capture counts from the register's early arrival plus the
+# credit for the clock path that it shares with the launching register,
+# which the flat check does not give. That sum is at most the register's
+# late arrival, so output budgets grow by the amount that the late arrival
+# lies above the fixed one.
 set channel [open $::env(FLAT_REFERENCE)]
 lassign [read $channel] flat_clock flat_corner flat_arrival
 close $channel
@@ -54,7 +59,7 @@ if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> top_early top_late]} 
   error "eco: no clock arrival at the reference [get_full_name $top_pin]"
 }
 set input_margin [expr {max(0.0, $flat_arrival - $top_late) + 1.0}]
-set output_margin [expr {max(0.0, $top_early - $flat_arrival) + 1.0}]
+set output_margin [expr {max(0.0, $top_late - $flat_arrival) + 1.0}]
 puts [format "eco: reference %s at %.1f to %.1f ps, flat check's port arrival %.1f ps; input margin %.1f ps, output margin %.1f ps" \
   [get_full_name $top_pin] $top_early $top_late $flat_arrival $input_margin $output_margin]
 write_sdc $out/${to}_budgets.sdc

@@ -2,10 +2,10 @@
 
 # Edge of each clock at the ports, in ps after its source edge, by corner
 set port_arrival {
-  clk      {ss 470 ff 290}
-  hclk     {ss 265 ff 165}
-  tck      {ss 265 ff 160}
-  scan_clk {ss 415 ff 255}
+  clk      {ss 520 ff 320}
+  hclk     {ss 185 ff 115}
+  tck      {ss 175 ff 105}
+  scan_clk {ss 470 ff 290}
 }
 
 # Write the core clock's arrival at the slow corner for the ECO stage
