@@ -13,6 +13,9 @@ module reset_xprop_tb;
   localparam logic [31:0] STATUS_ADDRESS = {20'h0, REG_STATUS};
   localparam logic [31:0] ID_ADDRESS = {20'h0, REG_ID};
 
+  // The version field comes from the revision cells, release 1.3's 4'h2
+  localparam logic [31:0] ID_EXPECTED = {4'h2, IDCODE_DEFAULT[27:0]};
+
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
@@ -191,8 +194,8 @@ module reset_xprop_tb;
     // Read the ID and STATUS registers while the checks go on
     ahb_read(ID_ADDRESS, id_value, response);
     $display("reset_xprop: ID reads %h, response %b", id_value, response);
-    if (id_value !== IDCODE_DEFAULT || response !== 1'b0) begin
-      report_error($sformatf("ID read gave %h with response %b, expected %h OKAY", id_value, response, IDCODE_DEFAULT));
+    if (id_value !== ID_EXPECTED || response !== 1'b0) begin
+      report_error($sformatf("ID read gave %h with response %b, expected %h OKAY", id_value, response, ID_EXPECTED));
     end
     ahb_read(STATUS_ADDRESS, status, response);
     $display("reset_xprop: STATUS reads %h, response %b", status, response);
