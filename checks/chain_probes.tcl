@@ -87,6 +87,8 @@ proc check_cell {cells name pattern what} {
 
 # Check that the listed flops are every scan flop of a netlist, once each
 # A scan flop on no chain would escape the shift check, so it fails here.
+# Spare flops wait for a metal-only change with their clock tied low and
+# are on no chain by design, so they are counted apart.
 proc check_coverage {cells listed what} {
   set seen [dict create]
   foreach name $listed {
@@ -97,8 +99,11 @@ proc check_coverage {cells listed what} {
   }
   set missing {}
   set unscanned 0
+  set spares 0
   dict for {name cell} $cells {
-    if {[string match SDF* $cell]} {
+    if {[string match spare_* $name]} {
+      incr spares
+    } elseif {[string match SDF* $cell]} {
       if {![dict exists $seen $name]} {
         lappend missing $name
       }
@@ -109,7 +114,7 @@ proc check_coverage {cells listed what} {
   if {[llength $missing] > 0} {
     fail "[llength $missing] $what scan flops are on no chain, first [lindex $missing 0]"
   }
-  puts "chain_probes: $what, [dict size $seen] scan flops all on the chains, $unscanned flops without scan"
+  puts "chain_probes: $what, [dict size $seen] scan flops all on the chains, $unscanned flops without scan, $spares spare cells apart"
 }
 
 # Each element is a chain, flop position, kind, polarity, probe and name.
