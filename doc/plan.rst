@@ -588,33 +588,34 @@ the same period and uncertainty, whose edge comes at the arrival below.
      - FF
      - Derivation
    * - ``clk``
-     - 520 ps
-     - 320 ps
-     - Core tree to the engines' clock pins (328.6 and 206.2 ps, mean of the
+     - 525 ps
+     - 325 ps
+     - Core tree to the engines' clock pins (335.7 and 210.9 ps, mean of the
        eight), plus the engine view's mean insertion at each pin's slew of
-       15 to 27 and 8.5 to 15 ps (189.7 and 115.2 ps, mean of the eight)
+       15 to 27 and 8.7 to 14.5 ps (189.8 and 115.2 ps)
    * - ``scan_clk``
      - 470 ps
      - 290 ps
-     - The same tree entered from the test clock's port (282.2 and 174.0 ps
+     - The same tree entered from the test clock's port (286.1 and 176.6 ps
        to the engines' pins), plus the same view insertion
    * - ``hclk``
-     - 185 ps
-     - 115 ps
-     - Mean insertion of the fabric tree (185.8 and 113.0 ps)
+     - 180 ps
+     - 110 ps
+     - Mean insertion of the fabric tree (181.9 and 109.9 ps)
    * - ``tck``
-     - 175 ps
-     - 105 ps
-     - Mean insertion of the TAP tree (174.8 and 106.9 ps)
+     - 205 ps
+     - 125 ps
+     - Mean insertion of the TAP tree (206.2 and 126.9 ps)
 
 The core tree starts each engine early by the insertion delay that the
 engine's timing view gives, and balances the top's registers to the engines'
 registers. The sum of the two parts is therefore the designed arrival at
 every register of the core clock, the port registers included. The parts
-were read on release 1.3's layout, and each figure is rounded to 5 ps. On
-that layout the mean arrivals of the stream, AHB and TAP port registers lie
-within 3.5 ps of the figures at both corners, well inside the 35.7 ps (5% of
-the core period) that the port-skew check allows them from the mean arrival.
+were read on release 1.3's final layout, and each figure is rounded to
+5 ps. On that layout the mean arrivals of the stream, AHB, TAP and scan
+port registers lie within 10 ps of the figures at both corners (the stream
+outputs' 534.9 ps at SS the farthest), inside the 35.7 ps (5% of the core
+period) that the port-skew check allows them from the mean arrival.
 The figures stay fixed until the clock tree plan changes, and you then
 derive them again in the same way.
 
@@ -642,8 +643,7 @@ above the figure, plus 1 ps each. The constraints credit an output path
 with the clock path that its register shares with the reference register,
 which the flat check does not, and that credit is at most the reference
 register's spread of early and late arrival. On release 1.3's top the
-register arrives at 482.0 to 557.2 ps at SS, so outputs get 38.2 ps, and
-the repair needed only 3 cells for it.
+register arrives at 486.1 to 561.0 ps at SS, so outputs get 37.0 ps.
 
 
 Memories

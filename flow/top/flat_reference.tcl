@@ -2,10 +2,10 @@
 
 # Edge of each clock at the ports, in ps after its source edge, by corner
 set port_arrival {
-  clk      {ss 520 ff 320}
-  hclk     {ss 185 ff 115}
-  tck      {ss 175 ff 105}
-  scan_clk {ss 470 ff 290}
+  clk      {ss 525 ff 325}
+  hclk     {ss 180 ff 110}
+  tck      {ss 205 ff 125}
+  scan_clk {ss 475 ff 290}
 }
 
 # Write the core clock's arrival at the slow corner for the ECO stage

@@ -57,6 +57,38 @@ source $out/geometry.tcl
 set spine_foot [expr {[lindex $row_y 1] + $engine_height - 60.0}]
 create_blockage -soft -region [list $notch_x $spine_foot [lindex $column_x 2] [expr {[lindex $row_y 1] + $engine_height}]]
 
+# Keep cells out of the two rows under the notch.
+# Their rail reaches the grid from below only, and the clock root buffer
+# and the clock port's input buffer there read 14.3 mV of VSS drop (2.04%,
+# limit 2%) against 8.5 mV one row pair lower.
+# The rows' tap and end cells stay, so the blockage spans the gaps
+# between them.
+set band_bottom [expr {$notch_y - 0.54}]
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] / double($dbu) > $band_bottom + 0.01 && [$box yMin] / double($dbu) < $notch_y - 0.01
+      && [$box xMax] / double($dbu) > $notch_x} {
+    lappend fixed_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set cursor $notch_x
+set band_blockages 0
+foreach span [lsort -real -index 0 $fixed_spans] {
+  lassign $span span_left span_right
+  if {$span_left - $cursor > 0.2} {
+    create_blockage -region [list $cursor $band_bottom $span_left $notch_y]
+    incr band_blockages
+  }
+  set cursor [expr {max($cursor, $span_right)}]
+}
+if {$die_width - $cursor > 0.2} {
+  create_blockage -region [list $cursor $band_bottom $die_width $notch_y]
+  incr band_blockages
+}
+puts "place: $band_blockages blockages in the two rows under the notch, around [llength $fixed_spans] fixed cells"
+
 # Find the flops of one register by name, as bit and instance pairs
 # taken from the bits FIRST to LAST of its flattened vector
 proc register_bits {block pattern first last} {
