@@ -4,11 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, and each
 fault shown with a failing case was fixed in the plan. The table keeps every
 finding with the test or run that covers it. Bench runs are named by their
-``test=`` argument. The engine's release run, SIGNOFF PASS with 29
-checks, passes its bench check on eleven of them, on the RTL and on its
-netlists. The top's bench check on all twelve, ``test=test_mode`` included,
-is part of the top's release run (release 1.1, layout L, SIGNOFF PASS). The runs record gives
-the layout runs named here.
+``test=`` argument. The engine's release run of release 1.3, SIGNOFF
+PASS with 29 checks, passes its bench check on eleven of them, on the RTL
+and on its netlists. The top's bench check on all twelve,
+``test=test_mode`` included, is part of the top's release run of release
+1.3. The runs record gives the layout runs named here.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +229,151 @@ resolved in the specification as follows.
        which replaces the rail-to-M7 via stacks whose V6 cuts broke
        spacing. This is fixed in the grid, judged by the top's
        release run (release 1.1, layout L, SIGNOFF PASS).
+
+A review of release 1.3's spare cell and revision plan worked cases
+through the plan with the requirements alone. Its findings and their
+resolution follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 34 18 14
+
+   * - ID
+     - Case
+     - Resolution
+     - Covered by
+     - State
+   * - R3-1
+     - Version 4'h2 to 4'h3 to 4'h4 by metal alone fails if synthesis folds
+       the constant into the IDCODE capture logic or a tie repair splits
+       the pairs.
+     - Both tie cells of every bit are kept through synthesis and carry
+       the do-not-touch flag in layout. In the top netlist the four chosen
+       cells drive 2 to 4 loads each and the other four none.
+     - ``make equiv`` (top reference with the revision RTL model);
+       ``test=tap``, ``test=ahb``
+     - Closed
+   * - R3-2
+     - The layer on which a bit's value is chosen is not stated, so a
+       version change may need more masks than the fix it comes with.
+     - The bit's net reaches its cell through the router's lowest layers,
+       and a change moves that net's last wire and via. No landing pad or
+       fixed via layer is designed in.
+     - Integration notes, section Spare cells and metal-only changes
+     - Open
+   * - R3-3
+     - The ID register must read the same version as the TAP.
+     - Both read ``{version, IDCODE[27:0]}``. The interface document says
+       so, and the bench checks both paths against 4'h2.
+     - ``test=tap``, ``test=ahb``, ``test=reset_all``
+     - Closed
+   * - R3-4
+     - After a version change the netlist no longer matches the frozen
+       RTL's constant.
+     - The ECO's RTL patch sets the new value in ``jpe_pkg``, so the
+       equivalence checks hold.
+     - Integration notes, section The next ECO
+     - Closed in the plan, not yet exercised
+   * - R3-5
+     - The incremental stage does not map new cells onto spares, so no
+       metal-only fix can be made by the flow today.
+     - Stated as work of the next ECO.
+     - Integration notes, section The next ECO
+     - Open
+   * - R3-6
+     - A tie cell may drive too many inputs.
+     - Each TIELOx1 drives 16 inputs at most (13 on average in the engine,
+       about 13 in the top).
+     - ``signoff`` electrical, both levels
+     - Closed
+   * - R3-7
+     - A multiplexer fix and an inversion in one top group need two
+       inverters, and the top's group had one.
+     - Every group holds two inverters at least.
+     - ``flow/common/spare_plan.py``; spare list of each level
+     - Closed
+   * - R3-8
+     - A spare flop has only QN and no reset, and the plan gave no way to
+       make a register of it.
+     - The integration notes give the clock, output, reset and load-enable
+       recipes and the cells each takes.
+     - Integration notes, section Spare cells and metal-only changes
+     - Closed
+   * - R3-9
+     - A new register on a chain that crosses clock domains needs a lockup
+       latch, which no group holds.
+     - Such a register stays off the chains, as the integration notes say.
+     - Integration notes
+     - Open
+   * - R3-10
+     - A two-flop synchronizer or a fix of more than two bits in the top's
+       12 um channels needs cells of two or three groups, about 30 um apart.
+     - Stated as a limit in the integration notes. The groups follow the
+       reach rule, not the width of a fix.
+     - Integration notes
+     - Open
+   * - R3-11
+     - Hold fixes have only BUFx2 and inverter pairs, since the hold buffer
+       cells are barred from the layout.
+     - Stated as a limit in the integration notes.
+     - Integration notes
+     - Open
+   * - R3-12
+     - A register at a level's far corner may be out of reach, and a long
+       group would add to the distance.
+     - Groups stack in two or three rows no wider than 4 um. The farthest
+       register or clock gate lies 21.4 um (engine) and 22.2 um (top) from
+       a complete group on the final layouts.
+     - ``make spare-check`` in CI; ``make handoff``
+     - Closed
+   * - R3-13
+     - Spare flops are unclocked registers, which could fail the timing
+       sign-off's constraint checks, and extra registers could break the
+       equivalence checks.
+     - Both levels' sign-off runs pass constrained, clocks, slack, equiv
+       and rtl with the spares in.
+     - ``signoff`` record and release runs of release 1.3
+     - Closed
+   * - R3-14
+     - The spares' stuck-at faults are untestable and lower scan coverage.
+     - The project runs no fault simulation, so the effect is not
+       measured.
+     - none
+     - Open
+   * - R3-15
+     - The spare leakage is not given apart, and the plan's reason for LVT
+       held only against SLVT.
+     - The power figures include the spares. The plan now says that LVT
+       leaks less than SLVT. The spare share of the leakage is not given
+       apart.
+     - ``signoff`` power
+     - Open
+   * - R3-16
+     - The area share's denominator and the size target's cell count were
+       not stated.
+     - Shares are against the functional standard cells. The design
+       figures give functional, spare and total cells per level, and the
+       size target takes the functional cells.
+     - Own check ``design-figures``
+     - Closed
+   * - R3-17
+     - The place of the spare stage against the taps and the grid was not
+       stated.
+     - The specification states it: after the taps, the grid and the scan
+       swap, before global placement.
+     - Specification, section Spare cells
+     - Closed
+   * - R3-18
+     - The reach check's bad input tests a missing kind only, not a
+       distance or the area bounds.
+     - Not changed. The area bounds and distance are judged on every run.
+     - ``make spare-check-bad``
+     - Open
+   * - R3-19
+     - The spare list's coordinates and the revision cells were not stated,
+       and a fix in the engine applies to all eight engines.
+     - The list gives each cell's lower left in the level's own
+       coordinates and names the revision cells, and the integration notes
+       state that the engine's list serves all eight slots.
+     - ``make handoff``
+     - Closed

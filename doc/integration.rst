@@ -468,17 +468,17 @@ Sign-off state
      - Setup at SS
      - Hold at FF
    * - Engine partition
-     - SIGNOFF PASS in the release run of release 1.2 (29 checks)
-     - +23.5 ps
-     - +7.2 ps
+     - SIGNOFF PASS in the release run of release 1.3 (29 checks)
+     - +16.9 ps
+     - +6.8 ps
    * - Top
-     - SIGNOFF PASS in the release run of release 1.2 (layout L, 31
-       checks)
-     - +23.6 ps (every mode)
+     - SIGNOFF PASS in the release run of release 1.3 (30 checks)
+     - +19.2 ps (every mode)
      - +8.3 ps (worst of func, bist and shift at SS, TT and FF)
 
-Flat timing across both levels passes in every mode and corner (func and
-bist +6.7 ps at SS, the least, at the output ``m_axis_tdata``). The scan
+Flat timing across both levels passes in every mode and corner. Its least
+setup slack at SS, +13.4 ps, is inside the engine (``u_path_seq.a_rows``),
+and the least on a port path is +16.9 ps at ``m_axis_tdata``. The scan
 shift, BIST and rounding simulations pass on the final netlists. They are
 zero-delay runs on the kit's cell models, and their timing rests on the
 sign-off timing checks.

@@ -1029,10 +1029,10 @@ functional cells' area.
      - 149.8
    * - Share, placed and final
      - 1.59% and 1.50%
-     - 2.31% and 2.22%
+     - 2.30% and 2.16%
    * - Farthest register or clock gate, placed and final, um
      - 21.4 and 21.4
-     - 22.1 and 22.0
+     - 22.2 and 22.2
 
 Every spare input is tied low through the group's own tie cells, and every
 output is left open. The flops' clock pins are tied low, so they load no

@@ -916,6 +916,98 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 42,330 cells
+   * - CI, clean clone on an idle machine (`release 1.3 <release_1_3.rst>`_)
+     - bb7287a
+     - both
+     - ``.ci/run`` passes in 2,092 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine from the RTL with spares, release build (`release 1.3
+     <release_1_3.rst>`_)
+     - 80f88da
+     - engine
+     - final, GDS and views
+     - +13.7
+     - 0.0
+     - 6.7
+     - --
+     - 0
+     - 35,342 cells (551 spare)
+   * - Top with spares, release build (`release 1.3 <release_1_3.rst>`_)
+     - f269bfd
+     - top
+     - routed, ECO, GDS
+     - +9.6
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 45,673 cells (1,344 spare)
+   * - Top, second placement at density 0.56 (`release 1.3 <release_1_3.rst>`_)
+     - f269bfd
+     - top
+     - routed, ECO (+12.1 ps before it)
+     - +11.8
+     - 0.0
+     - 8.7
+     - --
+     - 0
+     - 45,578 cells
+   * - Top record run with the first release layout (`release 1.3
+     <release_1_3.rst>`_)
+     - 5628ce7
+     - top
+     - SIGNOFF FAIL, ir (VSS 2.04%)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 43,941 cells
+   * - Release 1.3, engine record run (`release 1.3 <release_1_3.rst>`_)
+     - 80f88da
+     - engine
+     - SIGNOFF PASS, 28 checks
+     - +16.9
+     - 0.0
+     - 6.8
+     - --
+     - 0
+     - 35,342 cells
+   * - Release 1.3, top record run (`release 1.3 <release_1_3.rst>`_)
+     - f269bfd
+     - top
+     - SIGNOFF PASS, 29 checks
+     - 19.2
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 45,673 cells
+   * - Release 1.3, engine release run (`release 1.3 <release_1_3.rst>`_)
+     - 4af66cb
+     - engine
+     - SIGNOFF PASS, 29 checks, the record compared
+     - +16.9
+     - 0.0
+     - 6.8
+     - --
+     - 0
+     - 35,342 cells
+   * - Release 1.3, top release run (`release 1.3 <release_1_3.rst>`_)
+     - 4af66cb
+     - top
+     - SIGNOFF PASS, 30 checks, the record compared
+     - 19.2
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 45,673 cells
 
 Records
 -------
@@ -936,6 +1028,7 @@ Records
 * `Mutant survivors <mutants_survivors.rst>`_
 * `Release 1.1: engine feed, placement margin, CI time and scripts <release_1_1.rst>`_
 * `Release 1.2: DECIMAL64 rounding as a functional ECO <release_1_2.rst>`_
+* `Release 1.3: full-layer revision with spare cells and a metal-programmable version <release_1_3.rst>`_
 
 Pictures
 --------
@@ -965,6 +1058,16 @@ To renew a picture, run its target and then the script, for example::
    * - ``engine_eco.png``
      - Engine placement after the release 1.2 ECO, its 104 new cells in red
      - ``make engine-eco-picture`` at commit 5709ba7, reduced
+   * - ``engine_spares.png``
+     - Engine placement of release 1.3 with its 29 spare groups in red
+     - ``make engine-spare-picture`` on release 1.3's build, reduced
+   * - ``top_spares.png``
+     - Top placement of release 1.3 with its 96 spare groups in red and
+       the revision cells in blue
+     - ``make top-spare-picture`` on release 1.3's build, reduced
+   * - ``top_final_1_3.png``
+     - Routed top of release 1.3 after the ECO stage
+     - ``make top-picture`` on release 1.3's build, reduced
    * - ``top_placed.png``
      - Top placement of the first floorplan (the run with 6,383 tracks of
        overflow)

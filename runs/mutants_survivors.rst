@@ -185,6 +185,15 @@ enable is top 10 (was 11). Scores: top 26 of 30 and 17 of 20, engine 28
 of 30 (1 more proved by the check) and 17 of 20. No survivor lies in the
 changed cast stage.
 
+Release 1.3
+-----------
+
+The release 1.3 record runs drew the same mutations and kept the same
+survivors, with the top's window lane enable renumbered to top 9 (was 10)
+by the revision cells' RTL. Scores: top 26 of 30 and 17 of 20, engine
+28 of 30 (1 more proved by the check) and 17 of 20. The spare cells add no
+RTL and so no mutant.
+
 What was not checked
 --------------------
 
