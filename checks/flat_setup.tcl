@@ -122,7 +122,8 @@ if {$level eq "flat"} {
   }
 
   # Put the replacement back after every source command.
-  # The helper that the constraints source defines at_mean_arrival afresh.
+  # The sign-off command's SDC procedures, which the constraints source,
+  # define at_mean_arrival afresh.
   trace add execution source leave {apply {{command code result operation} {
     if {[info procs ::at_mean_arrival] ne "" && [info body ::at_mean_arrival] ne {at_port_arrival $clock}} {
       proc ::at_mean_arrival {clock} {at_port_arrival $clock}
