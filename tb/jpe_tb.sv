@@ -179,7 +179,8 @@ module jpe_tb;
   bit core_reset_reported;
   bit core_was_running;
   bit fabric_in_reset;
-  int prog_retries;
+  int reset_transfers;
+  realtime core_reset_fall;
 
   // Report a failure and go on
   task automatic fail(input string message);
@@ -509,6 +510,52 @@ module jpe_tb;
     word[8 * STEP_SCALE_BYTE +: 8] = 8'(scale);
     return word;
   endfunction
+
+  // Append a document whose root object holds "k0" and "k1" with the given values
+  task automatic own_key_document(input int first, input int second);
+    string first_text;
+    string second_text;
+    int second_at;
+    int length;
+    first_text = $sformatf("%0d", first);
+    second_text = $sformatf("%0d", second);
+    second_at = 30 + first_text.len();
+    length = second_at + 2 + second_text.len();
+    own_clear();
+    own_entry(0, "", 8, 0, 1'b1);
+    own_entry(8, "k0", 28, 24, 1'b0);
+    own_entry(16, "k1", second_at, 26, 1'b0);
+    own_text(24, "k0");
+    own_text(26, "k1");
+    own_number(28, first_text);
+    own_number(second_at, second_text);
+    own_row_clear();
+    own_expect(0, 64'(first));
+    own_expect(1, 64'(second));
+    own_beat(0, 32, 1'b0);
+    own_beat(32, length - 32, 1'b1);
+    own_document();
+  endtask
+
+  // Build the key case: LEAF "k0" into column 0, LEAF "k1" into column 1, then END. With varied
+  // clear, every document gives 11 and 22.
+  task automatic build_key_case(input int count, input bit varied);
+    case_name = "keys";
+    custom_doc = -1;
+    doc_count = 0;
+    own_beats = 0;
+    doc_first_beat[0] = 0;
+    foreach (program_mem[i]) program_mem[i] = '0;
+    program_mem[0] = own_step("k0", STEP_LEAF, 0, CAST_INT64, 0);
+    program_mem[1] = own_step("k1", STEP_LEAF, 1, CAST_INT64, 0);
+    program_last = 2;
+    for (int doc = 0; doc < count; doc++) begin
+      if (varied) own_key_document(doc, 7 * doc + 1000);
+      else own_key_document(11, 22);
+    end
+    beat_count = own_beats;
+    progress($sformatf("case keys: %0d documents, %0d beats, steps 0 to %0d", doc_count, beat_count, program_last));
+  endtask
 
   // Build the documents and the program of the own case. Every document goes to each engine
   // once, because the documents follow each other in engine order.
@@ -882,29 +929,11 @@ module jpe_tb;
 
   // Load the case program with its columns rotated by shift, then commit it
   task automatic load_program(input int shift);
-    logic [255:0] word;
-    logic [31:0] unused;
-    bit error;
-    bit aborted;
-    int cycles;
     progress($sformatf("loading %s program, steps 0 to %0d, column shift %0d", case_name, program_last, shift));
     wait_status(32'h1 << STATUS_IDLE | 32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_IDLE, 4000, "IDLE");
 
-    // Retry the first word only: engines leaving reset announce their buffers a few cycles late
-    word = program_step(0, shift);
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      ahb_transfer(prog_address(0, 0), 1'b1, HSIZE_WORD, word[31:0], 1'b0, unused, error, aborted, cycles);
-      if (aborted) fatal("program load cut by reset");
-      if (!error) break;
-      prog_retries++;
-      progress("first program word refused while IDLE, retrying");
-      repeat (8) fabric_edge();
-      if (attempt == 63) fatal("first program word refused 64 times while IDLE");
-    end
-    for (int index = 1; index < 8; index++) begin
-      ahb_write(prog_address(0, index), word[32 * index +: 32], 1'b0, 1'b1);
-    end
-    for (int step = 1; step <= program_last; step++) write_step(step, program_step(step, shift));
+    // Every word must be taken once IDLE is read
+    for (int step = 0; step <= program_last; step++) write_step(step, program_step(step, shift));
     ahb_write(ADDRESS_COMMIT, 32'h0, 1'b0, 1'b1);
     check_status(32'h1 << STATUS_PROG_VALID | 32'h1 << STATUS_LOAD_OPEN, 32'h1 << STATUS_PROG_VALID,
                  "PROG_VALID 1 and LOAD_OPEN 0 after COMMIT");
@@ -1243,8 +1272,8 @@ module jpe_tb;
     end
   end
 
-  // No stream port may move while the core is in reset. The first edge after rst_n falls is
-  // still the flops' last normal one, so the check starts at the second. The reset at time 0
+  // No stream port may move while the core is in reset. This level check starts at the second
+  // edge after rst_n falls, and the handshake check below covers the first. The reset at time 0
   // is not judged, because the design starts from an unknown state.
   always @(negedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -1258,6 +1287,34 @@ module jpe_tb;
         (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
       core_reset_reported = 1'b1;
       fail($sformatf("in core reset: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+    end
+  end
+
+  always @(negedge rst_n) core_reset_fall = $realtime;
+
+  // Sample the stream handshakes 5 ps before every rising clk edge. rst_n is asserted
+  // asynchronously, so a beat must not pass even at the first edge after it falls.
+  always @(negedge clk) begin
+    #(clk_period / 2.0 - 0.005);
+    if (core_was_running && rst_n === 1'b0) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b0) begin
+        reset_transfers++;
+        if (reset_transfers <= 8) begin
+          fail($sformatf("s_axis beat taken at a clk edge %0.3f ns after rst_n fell (s_axis_tready %b)",
+                         $realtime + 0.005 - core_reset_fall, s_axis_tready));
+        end else begin
+          error_count++;
+        end
+      end
+      if (m_axis_tready === 1'b1 && m_axis_tvalid !== 1'b0) begin
+        reset_transfers++;
+        if (reset_transfers <= 8) begin
+          fail($sformatf("m_axis beat sent at a clk edge %0.3f ns after rst_n fell (m_axis_tvalid %b)",
+                         $realtime + 0.005 - core_reset_fall, m_axis_tvalid));
+        end else begin
+          error_count++;
+        end
+      end
     end
   end
 
@@ -1581,6 +1638,7 @@ module jpe_tb;
     load_program(2);
     column_shift = 2;
     wait_drained(40000, "tap traffic after BIST");
+    check_prog_after_bist();
   endtask
 
   task automatic run_bist_traffic();
@@ -1647,6 +1705,9 @@ module jpe_tb;
     load_program(4);
     column_shift = 4;
     wait_drained(100 * beat_count, "reset_core after reload");
+    check_steps_kept();
+    check_stream_in_reset();
+    check_prog_after_core_reset();
   endtask
 
   task automatic run_reset_fabric();
@@ -1793,6 +1854,180 @@ module jpe_tb;
     wait_drained(100 * beat_count, "reset_all after reload");
   endtask
 
+  // Write PROG word 0 with its address phase at points around the rise of rst_n. The core must
+  // answer once it has left reset, so every word is accepted and opens a new load.
+  task automatic check_prog_after_core_reset();
+    real points [15] = '{-7.0, -4.0, -1.5, -0.5, 0.5, 1.5, 2.5, 3.5, 4.5, 5.5, 8.0, 12.0, 18.0, 24.0, 31.0};
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    bit aborted;
+    int cycles;
+    int refused;
+    realtime rise_planned;
+    realtime rise_time;
+    realtime address_time;
+    real offset;
+    progress("PROG word 0 around the rise of rst_n");
+    refused = 0;
+    foreach (points[point]) begin
+      core_edge();
+      rise_planned = $realtime + CORE_RESET_CYCLES * clk_period;
+      rst_n <= 1'b0;
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) core_edge();
+          rst_n <= 1'b1;
+          rise_time = $realtime;
+        end
+        begin
+          // Start the address phase on the hclk edge nearest the point
+          fabric_edge();
+          while ($realtime - DRIVE_DELAY + HCLK_PERIOD < rise_planned + points[point] - HCLK_PERIOD / 2.0) begin
+            fabric_edge();
+          end
+          address_time = $realtime - DRIVE_DELAY + HCLK_PERIOD;
+          ahb_transfer(prog_address(0, 0), 1'b1, HSIZE_WORD, KEY_LEFT, 1'b1, data, error, aborted, cycles);
+        end
+      join
+      offset = address_time - rise_time;
+      if (aborted) fatal("program word cut by hresetn");
+
+      // Give STATUS its 4 hclk cycles of lag
+      repeat (4) fabric_edge();
+      read_status(status);
+      if (error) begin
+        refused++;
+        fail($sformatf("PROG word 0 refused, address phase %0.3f ns from the rise of rst_n", offset));
+      end else begin
+        progress($sformatf("PROG word 0 OKAY after %0d hclk cycles, address phase %0.3f ns from the rise of rst_n",
+                           cycles, offset));
+      end
+      if (status[STATUS_LOAD_OPEN] !== 1'b1 || status[STATUS_PROG_VALID] !== 1'b0) begin
+        fail($sformatf("STATUS %h after PROG word 0 at %0.3f ns, expected LOAD_OPEN 1 and PROG_VALID 0", status,
+                       offset));
+      end
+    end
+    progress($sformatf("rst_n: %0d of %0d words refused", refused, $size(points)));
+  endtask
+
+  // Write PROG word 0 right after the first STATUS read with BIST_BUSY 0, or a few hclk cycles
+  // later. Each wait needs a BIST of its own.
+  task automatic check_prog_after_bist();
+    int waits [3] = '{0, 1, 3};
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [3:0] captured;
+    bit error;
+    bit aborted;
+    int cycles;
+    int refused;
+    int reads;
+    refused = 0;
+    foreach (waits[index]) begin
+      tap_shift_ir(IR_BYPASS, captured);
+      progress("MBIST_RUN");
+      tap_shift_ir(IR_MBIST_RUN, captured);
+      wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 1000, "BIST_BUSY");
+
+      // Poll STATUS back to back
+      reads = 0;
+      do begin
+        ahb_read({20'h0, REG_STATUS}, status, 1'b0, 1'b1);
+        reads++;
+        if (reads > 4000) fatal("BIST_BUSY still 1 after 4000 STATUS reads");
+      end while (status[STATUS_BIST_BUSY] !== 1'b0);
+      repeat (waits[index]) fabric_edge();
+      ahb_transfer(prog_address(0, 0), 1'b1, HSIZE_WORD, KEY_LEFT, 1'b1, data, error, aborted, cycles);
+      if (aborted) fatal("program word cut by hresetn");
+      repeat (4) fabric_edge();
+      read_status(status);
+      if (error) begin
+        refused++;
+        fail($sformatf("PROG word 0 refused %0d hclk cycles after STATUS showed BIST_BUSY 0", waits[index]));
+      end else begin
+        progress($sformatf("PROG word 0 OKAY %0d hclk cycles after STATUS showed BIST_BUSY 0", waits[index]));
+      end
+      if ((status & 32'h1F) != (32'h1 << STATUS_IDLE | 32'h1 << STATUS_BIST_DONE | 32'h1 << STATUS_LOAD_OPEN)) begin
+        fail($sformatf("STATUS %h after PROG word 0 following BIST, expected IDLE, BIST_DONE and LOAD_OPEN", status));
+      end
+    end
+    progress($sformatf("BIST: %0d of %0d words refused", refused, $size(waits)));
+  endtask
+
+  // Load a three-step program, reset the core, and write step 2 alone before COMMIT. Steps 0
+  // and 1 must still hold their LEAFs.
+  task automatic check_steps_kept();
+    build_key_case(engine_count, 1'b0);
+    column_shift = 0;
+    load_program(0);
+    start_stream(0, doc_count - 1);
+    wait_drained(4000, "key case before rst_n");
+    progress($sformatf("%0d rows before rst_n, %0d matched", rows_received, rows_matched));
+    pulse_core_reset();
+
+    // Stay clear of the first cycles after the reset, which check_prog_after_core_reset covers
+    repeat (20) fabric_edge();
+    wait_status(32'h1 << STATUS_IDLE | 32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_IDLE, 100, "IDLE");
+    check_status(32'h1 << STATUS_PROG_VALID | 32'h1 << STATUS_LOAD_OPEN, 32'h0, "PROG_VALID 0 after rst_n");
+    progress("writing step 2 alone");
+    write_step(2, program_mem[2]);
+    ahb_write(ADDRESS_COMMIT, 32'h0, 1'b0, 1'b1);
+    check_status(32'h1 << STATUS_PROG_VALID | 32'h1 << STATUS_LOAD_OPEN, 32'h1 << STATUS_PROG_VALID,
+                 "PROG_VALID 1 and LOAD_OPEN 0 after COMMIT");
+    start_stream(0, doc_count - 1);
+    wait_drained(4000, "key case after rst_n and step 2");
+    progress($sformatf("%0d rows in all, %0d matched", rows_received, rows_matched));
+  endtask
+
+  // Assert rst_n at 14 points inside a clk period under full traffic in both directions. The
+  // stream master keeps its beat offered through the reset, so that a wrong handshake shows.
+  task automatic check_stream_in_reset();
+    real offset;
+    int last;
+    int waited;
+    build_key_case(1024, 1'b1);
+    column_shift = 0;
+    load_program(0);
+    start_stream(0, doc_count - 1);
+    for (int reset = 0; reset < 14; reset++) begin
+      wait_rows(rows_received + 2 * engine_count, 20000, $sformatf("traffic before rst_n pulse %0d", reset));
+      offset = 0.04 + 0.045 * reset;
+
+      // Wait for the first beat of a row, so that its second beat is offered at the first edge
+      // in reset
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000) fatal($sformatf("no row leaving before rst_n pulse %0d", reset));
+      end while (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b1 || m_axis_tlast !== 1'b0);
+
+      // Assert and release rst_n away from the clk edges
+      @(posedge clk);
+      #(offset);
+      rst_n <= 1'b0;
+      repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+      stream_abort = 1'b1;
+      @(posedge clk);
+      #(offset);
+      if (stream_active) fatal("stream driver still running in reset");
+      expected_docs.delete();
+      stream_abort = 1'b0;
+      rst_n <= 1'b1;
+      progress($sformatf("rst_n pulse %0d, %0.3f ns after the clk edge, %0d transfers in reset so far", reset,
+                         offset, reset_transfers));
+
+      // Reload, then offer the packet that the reset cut
+      load_program(0);
+      last = reset == 13 ? stream_next_doc + 4 * engine_count - 1 : doc_count - 1;
+      if (last >= doc_count) fatal("key case ran out of documents");
+      start_stream(stream_next_doc, last);
+    end
+    wait_drained(20000, "stream after the last rst_n pulse");
+    progress($sformatf("%0d stream transfers at clk edges with rst_n low", reset_transfers));
+  endtask
+
   // Check the stream ports in test mode with scan_en low, where the core runs on scan_clk and
   // rst_n reaches it without its synchronizer
   task automatic run_test_mode();
@@ -1879,7 +2114,8 @@ module jpe_tb;
     core_reset_reported = 1'b0;
     core_was_running = 1'b0;
     fabric_in_reset = 1'b1;
-    prog_retries = 0;
+    reset_transfers = 0;
+    core_reset_fall = 0;
     case_name = "none";
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1935,7 +2171,6 @@ module jpe_tb;
     endcase
     check_no_rows(100, "at the end");
     if (expected_docs.size() != 0) fail($sformatf("%0d rows never came out", expected_docs.size()));
-    if (prog_retries != 0) progress($sformatf("first program word refused %0d times", prog_retries));
     finish_run();
   end
 
