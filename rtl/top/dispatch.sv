@@ -60,6 +60,9 @@ module dispatch
   logic take;
   logic idle_now;
   logic accept;
+  logic announced;
+  logic request_waiting;
+  logic decide;
 
   // Register the returned credits twice.
   // The first stage is placed in the channel beside each engine's in_credit
@@ -85,7 +88,7 @@ module dispatch
   // Deal whole documents in strict engine order. A program request
   // holds back the start of a document for its cycle, so that the idle
   // check that answers it cannot meet a start.
-  assign start_allowed = !in_document && prog_valid && !hold && !bist_block && !prog_request;
+  assign start_allowed = !in_document && prog_valid && !hold && !bist_block && !prog_request && !request_waiting;
   assign start = start_allowed && beat_valid && |(pointer & credit_available);
   assign forward = in_document && beat_valid;
   assign beat_ready = start || forward;
@@ -147,17 +150,32 @@ module dispatch
     end
   end
 
-  // Answer program requests
+  // Note when every engine has announced both buffers after a reset or
+  // BIST. No document can be dealt before then, since both clear the
+  // program, so the credits only rise until they are all full.
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_start) begin
+      announced <= 1'b0;
+    end else if (&credit_full) begin
+      announced <= 1'b1;
+    end
+  end
+
+  // Answer program requests. A request waits until the engines have
+  // announced their buffers, unless BIST refuses it at once.
   assign idle_now = !in_document && !out_valid && rows_pending == 8'd0 && &credit_full;
   assign accept = prog_commit ? load_open : idle_now && !bist_block;
+  assign decide = (prog_request || request_waiting) && (announced || bist_block);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_waiting <= 1'b0;
       prog_answer <= 1'b0;
       prog_refuse <= 1'b0;
     end else begin
-      prog_answer <= prog_request;
-      prog_refuse <= prog_request && !accept;
+      request_waiting <= (prog_request || request_waiting) && !decide;
+      prog_answer <= decide;
+      prog_refuse <= decide && !accept;
     end
   end
 
@@ -165,7 +183,7 @@ module dispatch
     if (!rst_n || bist_start) begin
       prog_valid <= 1'b0;
       load_open <= 1'b0;
-    end else if (prog_request && accept) begin
+    end else if (decide && accept) begin
       prog_valid <= prog_commit;
       load_open <= !prog_commit;
     end
@@ -178,7 +196,7 @@ module dispatch
       drained <= 1'b0;
     end else begin
       idle <= idle_now;
-      drained <= idle_now && !broadcast_busy && !prog_request && !prog_answer && !step_valid;
+      drained <= idle_now && !broadcast_busy && !prog_request && !request_waiting && !prog_answer && !step_valid;
     end
   end
 
