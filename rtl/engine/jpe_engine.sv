@@ -75,6 +75,7 @@ module jpe_engine
   logic core_reset;
   logic fill_reset_n;
   logic table_reset_n;
+  logic kind_clear;
   logic walk_reset_n;
   logic cast_reset_n;
   logic row_reset_n;
@@ -84,6 +85,7 @@ module jpe_engine
   always_ff @(posedge clk) begin
     fill_reset_n <= !core_reset;
     table_reset_n <= !core_reset;
+    kind_clear <= bist_busy || bist_start_pin;
     walk_reset_n <= !core_reset;
     cast_reset_n <= !core_reset;
     row_reset_n <= !core_reset;
@@ -130,6 +132,7 @@ module jpe_engine
   path_table u_path_table (
     .clk(clk),
     .rst_n(table_reset_n),
+    .kind_clear(kind_clear),
     .write_enable(prog_write),
     .write_address(prog_address_pin),
     .write_kind(data_pin[8*STEP_KIND_BYTE +: 2]),

@@ -5,6 +5,7 @@ module path_table
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     kind_clear,
 
   input  logic                                     write_enable,
   input  logic [PROG_ADDR_BITS-1:0]                write_address,
@@ -21,15 +22,19 @@ module path_table
   logic [1:0]            phase;
   logic [PROG_WORDS-1:0] ahead;
   logic [PROG_WORDS-1:0] stops;
-  logic [PROG_WORDS-1:0] below_stop;
+  logic [PROG_WORDS-1:0] stop_below;
+  logic                  stop_seen;
   logic [PROG_WORDS-1:0] first_stop;
   logic [PROG_WORDS-1:0] passed;
   logic                  stop_is_leaf;
   logic [5:0]            stop_step;
 
-  // Track the step kinds as words are written
+  // Track the step kinds as words are written.
+  // The core reset leaves them alone, because the program memory keeps its
+  // steps over it and a reload may rewrite only some of them. BIST, which
+  // overwrites the memory, clears them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (kind_clear) begin
       leaf_steps <= '0;
       descend_steps <= '0;
     end else if (write_enable) begin
@@ -43,12 +48,20 @@ module path_table
     stops <= ahead & ~descend_steps;
   end
 
-  assign below_stop = stops - 64'd1;
+  // Mark the steps above the first stop. A prefix OR in place of a
+  // subtraction keeps unknown kinds above the stop from reaching it.
+  always_comb begin
+    stop_seen = 1'b0;
+    for (int step = 0; step < PROG_WORDS; step++) begin
+      stop_below[step] = stop_seen;
+      stop_seen = stop_seen | stops[step];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      first_stop <= stops & ~below_stop;
-      passed <= stops ^ below_stop;
+      first_stop <= stops & ~stop_below;
+      passed <= ~stop_below;
     end
   end
 
