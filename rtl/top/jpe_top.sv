@@ -56,6 +56,8 @@ module jpe_top
   logic core_clk;
   logic fabric_clk;
   logic core_reset_sync_n;
+  logic stream_in_reset_n;
+  logic stream_out_reset_n;
   logic core_reset_n;
   logic [NUM_ENGINES-1:0] engine_reset_n;
   logic [3:0] version;
@@ -155,6 +157,23 @@ module jpe_top
     .rst_n_out(core_reset_sync_n)
   );
 
+  // Synchronize it again beside each stream port, whose handshake output
+  // it gates, so that the gate's path to the pin stays short. These have
+  // no test bypass, which would run rst_n combinationally to the pins.
+  reset_sync u_stream_in_reset_sync (
+    .clk(core_clk),
+    .rst_n_in(rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(stream_in_reset_n)
+  );
+
+  reset_sync u_stream_out_reset_sync (
+    .clk(core_clk),
+    .rst_n_in(rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(stream_out_reset_n)
+  );
+
   reset_pipeline u_reset_pipeline (
     .clk(core_clk),
     .rst_n_sync(core_reset_sync_n),
@@ -166,7 +185,7 @@ module jpe_top
   stream_rx u_stream_rx (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .reset_early_n(core_reset_sync_n),
+    .port_reset_n(stream_in_reset_n),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tlast(s_axis_tlast),
@@ -293,7 +312,7 @@ module jpe_top
   row_pack u_row_pack (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .reset_early_n(core_reset_sync_n),
+    .port_reset_n(stream_out_reset_n),
     .row_valid(row_valid),
     .row_data(row_data),
     .row_nulls(row_nulls),

@@ -5,7 +5,7 @@ module row_pack
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  reset_early_n,
+  input  logic                                  port_reset_n,
 
   input  logic                                  row_valid,
   input  logic [NUM_COLUMNS-1:0][63:0]          row_data,
@@ -54,6 +54,7 @@ module row_pack
   logic                          read_pointer;
   logic [SELECT_COPIES-1:0]      read_select;
   logic                          full;
+  logic                          head_valid;
   logic                          pop;
   logic [ENTRY_BITS-1:0]         head;
 
@@ -108,12 +109,16 @@ module row_pack
     end
   end
 
-  // Read the entry under the read pointer
-  assign m_axis_tvalid = entry_valid[read_pointer];
-  assign pop = m_axis_tvalid && m_axis_tready;
+  // Read the entry under the read pointer.
+  // The port's own reset synchronizer gates only the pin, as in the
+  // receiver, so that valid falls as soon as a core reset is asserted. A beat popped
+  // while the port shows 0 is lost with the rest of the core's state.
+  assign head_valid = entry_valid[read_pointer];
+  assign m_axis_tvalid = head_valid && port_reset_n;
+  assign pop = head_valid && m_axis_tready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !reset_early_n) begin
+    if (!rst_n) begin
       entry_valid <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;

@@ -5,7 +5,7 @@ module stream_rx
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  reset_early_n,
+  input  logic                  port_reset_n,
 
   input  logic [BEAT_BITS-1:0]  s_axis_tdata,
   input  logic [BEAT_BYTES-1:0] s_axis_tkeep,
@@ -21,6 +21,7 @@ module stream_rx
 );
 
   logic                  in_beat;
+  logic                  ready;
 
   logic                  main_valid;
   logic [BEAT_BYTES-1:0] main_keep;
@@ -37,7 +38,7 @@ module stream_rx
   logic [5:0]            keep_count;
 
   // Buffer the port beat
-  assign in_beat = s_axis_tvalid && s_axis_tready;
+  assign in_beat = s_axis_tvalid && ready;
   assign main_free = !main_valid || main_drop || beat_ready;
   assign skid_valid_next = !main_free && (skid_valid || in_beat);
 
@@ -75,14 +76,21 @@ module stream_rx
     end
   end
 
-  // Hold ready low from the first edge of a core reset
+  // Drive ready low as soon as a core reset is asserted.
+  // The port's own reset synchronizer gates only the pin, never a
+  // register's input, so that its asynchronous fall cannot split the
+  // state here.
+  // A beat taken inside while the port shows 0 is cleared by the
+  // pipelined reset a few edges later.
   always_ff @(posedge clk) begin
-    if (!rst_n || !reset_early_n) begin
-      s_axis_tready <= 1'b0;
+    if (!rst_n) begin
+      ready <= 1'b0;
     end else begin
-      s_axis_tready <= !skid_valid_next;
+      ready <= !skid_valid_next;
     end
   end
+
+  assign s_axis_tready = ready && port_reset_n;
 
   // Drop null beats that do not end a packet
   assign main_drop = main_valid && main_keep == '0 && !beat_last;
