@@ -346,6 +346,32 @@ dict for {inst drivers} $held_drivers {
     [llength $drivers] [$inst getName] [llength $row_ends] $foot]
 }
 
+# Stand each stream port's reset synchronizer at its pin, over the output
+# stage or in the free rows above the input datapath.
+# Its last stage gates the port's ready or valid within the port's output
+# budget. Left free, the placer kept both by the rst_n pin, 395 um from
+# m_axis_tvalid, and that path missed by 78 ps at global route.
+foreach {synchronizer port} {u_stream_in_reset_sync s_axis_tready u_stream_out_reset_sync m_axis_tvalid} {
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set south [expr {$pin_y < $notch_y / 2.0}]
+  set y [expr {$south ? $bottom + 0.27 : $notch_y - 0.81}]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![string match "$synchronizer.stages*" [$inst getName]]} continue
+    $inst setLocation [expr {round(ceil($pin_x / 0.054) * 0.054 * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend datapath $inst
+    set y [expr {$south ? $y + 0.27 : $y - 0.27}]
+    incr placed
+  }
+  if {$placed != 2} {
+    error "place: $placed flops of $synchronizer, not 2"
+  }
+  puts [format "place: %s at %s, x %.1f um" $synchronizer $port $pin_x]
+}
+
 # Place the cells in the spines
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
