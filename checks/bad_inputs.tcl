@@ -101,6 +101,26 @@ switch $kind {
     }
     write_text $output $text
   }
+  reset_reach {
+    # Feed the core reset synchronizer's output into a second register
+    # The second stage of the reset pipeline takes its D input from the
+    # synchronizer's last stage, as the first stage does.
+    set text [read_text $source]
+    set names {}
+    foreach prefix {u_core_reset_sync.stages[1] u_reset_pipeline.stages[1]} {
+      set pattern "\\\\([string map {. \\. \[ \\\[ \] \\\]} $prefix]\\S*) +\\("
+      set matches [regexp -all -inline $pattern $text]
+      if {[llength $matches] != 2} {
+        error "bad_inputs: [expr {[llength $matches] / 2}] instances named $prefix* in $source"
+      }
+      lappend names [lindex $matches 1]
+    }
+    lassign $names stage register
+    set net [lindex [pin_net $text $stage QN] 1]
+    lassign [pin_net $text $register D $net] text old
+    puts "bad_inputs: $register D was $old, now $net from $stage"
+    write_text $output $text
+  }
   scan_swap {
     # Swap two neighbouring flops of one chain
     # Flop P takes its bit from flop P+1, which takes it from flop P-1, and
@@ -197,7 +217,7 @@ switch $kind {
     puts "bad_inputs: $output with drops [dict get $drops $name]"
   }
   default {
-    error "bad_inputs: unknown kind $kind (reset, scan_swap, scan_cut, memory, macro, engine, sdc or ir)"
+    error "bad_inputs: unknown kind $kind (reset, reset_reach, scan_swap, scan_cut, memory, macro, engine, sdc or ir)"
   }
 }
 puts "bad_inputs: wrote $output"

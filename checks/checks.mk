@@ -8,9 +8,9 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(
 include tools/sim.mk
 
 CHECKS := build/checks
-CHECK_TARGETS := reset-xprop scan-shift scan-shift-bad bist-gate bist-bad round-gate round-gate-bad flat-timing \
+CHECK_TARGETS := reset-xprop reset-reach reset-reach-bad scan-shift scan-shift-bad bist-gate bist-bad round-gate round-gate-bad flat-timing \
   design-figures ir-sum port-skew engine-input-slew mutant-proofs
-CHECK_CI_TARGETS := design-figures reset-xprop-rtl round-gate round-gate-bad
+CHECK_CI_TARGETS := design-figures reset-xprop-rtl reset-reach reset-reach-bad round-gate round-gate-bad
 
 .PHONY: own-checks own-checks-ci own-checks-verilator check-bad-inputs $(CHECK_TARGETS) engine-input-slew-bad \
   reset-xprop-rtl reset-xprop-netlist scan-shift-engine scan-shift-top bist-engine bist-top check-force
@@ -114,6 +114,32 @@ reset-xprop-netlist: $(CHECK_CELLS) $(CHECK_RESET_ENGINE_NETLIST) $(CHECK_RESET_
 	@echo "reset-xprop-netlist: $(CHECK_RESET_TOP_NETLIST) with $(CHECK_RESET_ENGINE_NETLIST)"
 	$(call check_bench,reset_xprop_netlist,reset_xprop_tb,rtl/jpe_pkg.sv $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
 	  $(CHECK_RESET_ENGINE_NETLIST) $(CHECK_RESET_TOP_NETLIST) checks/reset_xprop_tb.sv)
+
+# Reach of the reset synchronizers' outputs, on the same netlists
+# Their asynchronous fall may reach only the reset pipeline and the two
+# stream port gates. The bad case feeds the core one into one more
+# register.
+CHECK_REACH := $(CHECKS)/reach
+CHECK_REACH_ENV = LIBS="$(LIBS_SS)" ENGINE_NETLIST=$(CHECK_RESET_ENGINE_NETLIST)
+
+reset-reach: $(CHECK_RESET_ENGINE_NETLIST) $(CHECK_RESET_TOP_NETLIST)
+	@mkdir -p $(CHECK_REACH)
+	@env $(CHECK_REACH_ENV) TOP_NETLIST=$(CHECK_RESET_TOP_NETLIST) \
+	  $(CHECK_PNR_RUN) checks/reset_reach.tcl > $(CHECK_REACH)/reset_reach.log 2>&1; status=$$?; \
+	  grep '^reset_reach' $(CHECK_REACH)/reset_reach.log; \
+	  [ $$status -eq 0 ] && grep -qx 'reset_reach: PASS' $(CHECK_REACH)/reset_reach.log \
+	  || { echo "reset-reach: FAIL, see $(CHECK_REACH)/reset_reach.log"; exit 1; }
+
+reset-reach-bad: $(CHECK_RESET_ENGINE_NETLIST) $(CHECK_RESET_TOP_NETLIST)
+	@mkdir -p $(CHECK_REACH)
+	tclsh checks/bad_inputs.tcl reset_reach $(CHECK_RESET_TOP_NETLIST) $(CHECK_BAD)/jpe_top_reset_reach.v
+	@env $(CHECK_REACH_ENV) TOP_NETLIST=$(CHECK_BAD)/jpe_top_reset_reach.v \
+	  $(CHECK_PNR_RUN) checks/reset_reach.tcl > $(CHECK_REACH)/reset_reach_bad.log 2>&1; \
+	  grep '^reset_reach' $(CHECK_REACH)/reset_reach_bad.log; \
+	  grep -q '^reset_reach: u_core_reset_sync, stray endpoint, register u_reset_pipeline.stages\[1\]' $(CHECK_REACH)/reset_reach_bad.log \
+	  && grep -qx 'reset_reach: FAIL, 1 endpoints wrong' $(CHECK_REACH)/reset_reach_bad.log \
+	  || { echo "reset-reach-bad: FAIL, the check did not fail at the fed register, see $(CHECK_REACH)/reset_reach_bad.log"; exit 1; }
+	@echo "reset-reach-bad: PASS, the check failed as expected at u_reset_pipeline.stages[1]"
 
 # Scan shift and March C- BIST on the final routed netlists
 # These runs are zero-delay with the kit's cell models, so they show the
