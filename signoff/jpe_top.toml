@@ -60,8 +60,9 @@ reason = "AHB-Lite slaves take every transfer with htrans[1] set alike, and the 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset_sync.stages", "u_reset_pipeline.stages[0]", "u_stream_in_reset_sync.stages", "u_stream_out_reset_sync.stages"]
 modes = ["func", "bist"]
-reason = "asserted at any time and released through the core reset synchronizer, two core clock edges"
+reason = "asserted at any time and released through the core reset synchronizer, two core clock edges, whose output only the reset pipeline's first flop samples; each stream port's own synchronizer gates only its ready or valid pin"
 
 [[crossing]]
 scheme = "other"
