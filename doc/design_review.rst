@@ -142,12 +142,10 @@ and on its netlists. The top's bench check on all twelve,
      - ``signoff`` ir at both levels on the steady window of ``test=peak``,
        and the project's ``ir-sum`` check that adds the two levels' drops
        per rail
-     - Engine closed by its whole sign-off run, at 0.175% on VDD and
-       0.193% on VSS against 0.4%. Top judged by its whole sign-off run
-       (release 1.1, layout L, SIGNOFF PASS), at 1.45% and 1.62% against
-       2.0%. The ``ir-sum`` check adds them to 1.62% and 1.82% against 2.4% and
-       passes. Every figure is an estimate, since the macros' power is
-       what their views state.
+     - Closed. Both levels' record runs and the ``ir-sum`` check pass
+       within the shares, with the figures given in the specification,
+       section Power grid and IR drop. Every figure is an estimate, since
+       the macros' power is what their views state.
    * - DR-11
      - About five hold buffers on each of an engine's 856 SRAM inputs add
        about 4,300 cells after the clock tree, so eight engines place about

@@ -71,33 +71,12 @@ Inside each engine the supply pins are its M6 straps.
 
 The specification's static IR limit is 3% per rail at 1.25 times peak load,
 so at peak load the drops of the two levels must add to at most
-3% / 1.25 = 2.4%. The limit is shared between the levels as follows. Peak
-load is the bench's peak run (every engine walking eight paths of depth eight
-while its window fills), and both levels read its steady window.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 24 24
-
-   * - Level
-     - Share
-     - VDD drop at peak
-     - VSS drop at peak
-   * - Engine partition
-     - 0.4%
-     - 0.175%
-     - 0.193%
-   * - Top grid, bumps to engine pins
-     - 2.0%
-     - 1.48%
-     - 1.65%
-   * - Sum of both levels
-     - 2.4%
-     - engine and top added
-     - engine and top added
-
-An engine draws 38.7 mW at TT at peak load. Both figures are estimates (see
-Estimates below).
+3% / 1.25 = 2.4%. The limit is shared as 2.0% on the top grid from the
+bumps to the engine pins and 0.4% inside an engine partition. Peak load is
+the bench's peak run (every engine walking eight paths of depth eight while
+its window fills), and both levels read its steady window. The released
+drops and power at peak load are given in the specification, section Power
+grid and IR drop. They are estimates (see Estimates below).
 
 
 Clocks
@@ -222,13 +201,13 @@ Test mode and scan
        inactive.
 
 Hold ``test_mode`` static for a whole test. The block has 32 scan chains
-(``scan_in[31:0]`` to ``scan_out[31:0]``), each of 1,828 or 1,829 flops. A
+(``scan_in[31:0]`` to ``scan_out[31:0]``), each of 1,827 or 1,828 flops. A
 chain is a placement-ordered segment of top flops, a lockup latch and one
-engine chain of 1,525 flops, and a lockup latch also stands wherever a chain
-passes between the core and fabric trees. The budget outside the block is
-4 ns on the scan ports in the shift mode. The TAP flops are not on the
-chains. The scan-chain definition gives every chain's order, its lockup
-latches and its length.
+engine chain of 1,523 or 1,524 flops, and a lockup latch also stands
+wherever a chain passes between the core and fabric trees. The budget
+outside the block is 4 ns on the scan ports in the shift mode. The TAP flops
+are not on the chains. The scan-chain definition gives every
+chain's order, its lockup latches and its length.
 
 
 Test access port and BIST
@@ -280,8 +259,8 @@ parameter if your test software must tell them apart.
    * - MBIST_STATUS bit
      - Content
    * - 0
-     - DONE, set when a BIST ends and cleared when a new BIST starts and by
-       ``rst_n``
+     - DONE, set when a BIST ends, cleared when the march of the next BIST
+       begins and by ``rst_n``
    * - 1
      - BUSY, high while a BIST is pending or running
    * - 2 + 9e + m
@@ -294,7 +273,8 @@ To run BIST on all 72 macros, you:
 #. stop the input stream or set CTRL.HOLD, because BIST waits until
    dispatch is between documents and every dealt row has left,
 #. load MBIST_RUN,
-#. load MBIST_STATUS and repeat Capture-DR and Shift-DR until DONE is 1,
+#. load MBIST_STATUS and repeat Capture-DR and Shift-DR until BUSY is 0
+   and DONE is 1,
 #. read the 72 fail flags from that same shift,
 #. load another instruction, then reload and commit the path program, which
    BIST overwrites.

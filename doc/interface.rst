@@ -385,7 +385,8 @@ Poll STATUS when you wait for a state.
    * - 1
      - IDLE
      - No document is in dispatch or in any engine, and every row has been
-       sent. Documents waiting at the input do not clear it.
+       sent. Documents waiting at the input do not clear it. It is 0 while
+       a BIST runs.
    * - 2
      - BIST_BUSY
      - A BIST is pending or running.
@@ -452,11 +453,11 @@ Program loading
 ~~~~~~~~~~~~~~~
 
 The core accepts a PROG word when no BIST is pending or running, dispatch is
-between documents and every engine is idle, whatever HOLD is. It refuses the
-word otherwise. A word accepted while LOAD_OPEN is 0 clears PROG_VALID and
-sets LOAD_OPEN, and from then on no document is dealt until COMMIT. Documents
-that arrive meanwhile wait at the input, and they do not stop further words
-from being accepted.
+between documents, every engine is idle and every dealt row has been sent,
+whatever HOLD is. It refuses the word otherwise. A word accepted while
+LOAD_OPEN is 0 clears PROG_VALID and sets LOAD_OPEN, and from then on no
+document is dealt until COMMIT. Documents that arrive meanwhile wait at the
+input, and they do not stop further words from being accepted.
 
 Word w is stored into bits 32w+31:32w of the core's 256-bit staging register.
 Word 7 also writes the whole staged step to step address ``haddr[10:5]`` in
@@ -474,7 +475,8 @@ To load a program while documents are flowing, you:
 #. write CTRL with HOLD = 1,
 #. poll STATUS until IDLE = 1 and BIST_BUSY = 0,
 #. write words 0 to 7 of every step, from step 0 up to the step that ends
-   the program,
+   the program, and check that each returns OKAY, going back to step 2
+   after an ERROR,
 #. write COMMIT and check that it returns OKAY,
 #. write CTRL with HOLD = 0.
 
@@ -518,9 +520,9 @@ A step is one 256-bit program word, with byte i in bits 8i+7:8i.
      - Reserved, zero
 
 Reserved bits and the fields that a step kind does not use are ignored. A
-step with a key length of 0 or over 22 is not a valid program. The value of
-its column is not specified, and tests never load one, but the row is still
-sent.
+DESCEND or LEAF step with a key length of 0 or over 22 is not a valid
+program. The value of its column is not specified, and tests never load
+one, but the row is still sent.
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +628,8 @@ revision increments it.
    * - MBIST_STATUS bit
      - Content
    * - 0
-     - DONE. Set when a BIST ends, cleared when a new BIST starts and by
-       ``rst_n``.
+     - DONE. Set when a BIST ends, cleared when the march of the next BIST
+       begins and by ``rst_n``.
    * - 1
      - BUSY. High while a BIST is pending or running.
    * - 2 + 9e + m
@@ -643,18 +645,22 @@ Running BIST
 To run BIST, you:
 
 #. load MBIST_RUN, which raises the request at Update-IR,
-#. load MBIST_STATUS and repeat Capture-DR and Shift-DR until DONE is 1,
+#. load MBIST_STATUS and repeat Capture-DR and Shift-DR until BUSY is 0
+   and DONE is 1,
 #. read the fail flags from that same shift.
 
 The march takes 2,560 ``clk`` cycles, and the crossings add a few ``clk``
 and ``tck`` cycles on each side of it, so you must poll DONE rather than wait
-a fixed time. The core starts BIST on a rising edge of the request that it
-sees after its own reset. A request level that is already high when
-``rst_n`` ends is not an edge. BIST then waits until dispatch has stopped at a document boundary, every
-dealt row has left and every engine has both window buffers free. Requests
-while a BIST is pending or running are ignored, and neither a new instruction
-nor ``trst_n`` aborts a BIST. To run BIST again you must load another
-instruction and then MBIST_RUN again.
+a fixed time. The core takes a request on a rising edge of the request
+level that it sees after its own reset. A request level that is already
+high when ``rst_n`` ends is not an edge. The request rises at the rising
+edge of ``tck`` that leaves Update-IR, and one that rises less than 6
+``clk`` cycles after ``rst_n`` ends may be missed. BIST then waits until
+dispatch has stopped at a document boundary, every dealt row has left and
+every engine has both window buffers free. Requests while a BIST is pending
+or running are ignored, and neither a new instruction nor ``trst_n`` aborts a
+BIST. To run BIST again you must load another instruction and then MBIST_RUN
+again.
 
 After BIST, PROG_VALID and LOAD_OPEN are 0, every engine is empty and the
 program memory contents are unknown. You must load and commit a program
@@ -704,6 +710,9 @@ it is in reset.
        longer than their minimum reset pulse.
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, which drops
        the MBIST_RUN request. A running BIST goes on.
+
+These lengths and the 16-cycle bound of Responses hold at the frequencies
+of the Clocking table.
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +770,9 @@ Crossings under reset
      - The edge detector restarts, and a level that is high when the reset
        ends is not an edge.
      - no effect
-     - The request falls. A pending or running BIST goes on.
+     - The request falls. A pending or running BIST goes on. A request
+       that ``trst_n`` ends less than 2 ``clk`` cycles after it rose may be
+       missed.
    * - BIST done, busy and fail flags, ``clk`` to ``tck``
      - All clear to 0, and MBIST_STATUS shows them within 3 ``tck``
        cycles.
@@ -781,7 +792,8 @@ is as follows.
 
    * - Case
      - Outcome
-   * - PROG write while a document is being dealt or is in an engine
+   * - PROG write while a document is being dealt, is in an engine or has
+       a row not yet sent
      - ERROR, nothing changes. Set HOLD and wait for IDLE to reload under
        traffic.
    * - PROG write and the dealing of the next document, both ready in the
@@ -820,7 +832,9 @@ is as follows.
        restart it.
    * - HOLD set while a document is being dealt
      - The document is dealt to its end, and dispatch stops at the boundary.
-       HOLD takes effect a few core cycles after the CTRL write.
+       HOLD takes effect within 4 core cycles after the data phase of the
+       CTRL write, so a document whose first beat is taken later is not
+       dealt until HOLD is cleared.
    * - HOLD cleared while PROG_VALID is 0 or BIST is pending
      - Dealing stays stopped until both allow it.
    * - STATUS read while the core state changes

@@ -270,6 +270,11 @@ Engine units
        rotated into order, so one read returns bytes A to A+31.
    * - ``prog_mem``
      - One ``sram_64x256``, one step a word.
+   * - ``path_table``
+     - Keeps the kind of each step as it is written and rebuilds the list
+       of paths after every write, one path every three cycles. The kinds
+       survive ``rst_n``, as the program memory's words do, and BIST clears
+       them.
    * - ``path_seq``
      - Fetches steps, walks each path one level at a time, issues row reads
        and chases matched offsets. Up to three walks of one document are in
@@ -356,7 +361,9 @@ documents arrived. A program-valid flag, cleared by ``rst_n`` and by BIST and
 set by a committed load, stops dealing while it is clear. A BIST request is
 held until dispatch has stopped at a document boundary, every dealt row has
 left and every credit count is back at two. After BIST the top clears its
-credit counts and each engine announces its buffers again.
+credit counts and each engine announces its buffers again. A program word
+that arrives after ``rst_n`` or BIST, before every engine has announced
+both buffers, waits for them.
 
 Sizing
 ~~~~~~
@@ -512,8 +519,10 @@ The three functional clocks are mutually asynchronous. Clock uncertainty is
      - Kind
    * - ``rst_n``
      - ``clk``
-     - Asynchronous assertion. It is synchronized once at the top and sent to
-       each engine through a registered reset pipeline.
+     - Asynchronous assertion. One synchronizer at the top feeds a registered
+       reset pipeline to the top logic and to each engine. One more beside
+       each stream port gates ``s_axis_tready`` or ``m_axis_tvalid`` alone,
+       so that both fall as soon as ``rst_n`` does.
    * - ``hresetn``
      - ``hclk``
      - Synchronous to ``hclk``, as AMBA releases it, and used directly as the
@@ -526,7 +535,9 @@ The three functional clocks are mutually asynchronous. Clock uncertainty is
 
 Functional flops use synchronous resets, so that every one of them can be
 replaced by a scan flop, because no ASAP7 scan flop has an asynchronous
-reset. The TAP flops keep their asynchronous reset and are not on the scan
+reset. A synchronizer's output falls asynchronously, so it reaches no
+register input but the reset pipeline's first flop, or the flops behind a
+port could take the fall at different edges. The TAP flops keep their asynchronous reset and are not on the scan
 chains. The minimum reset lengths and what each reset does alone are given in
 the interface specification, section Resets.
 
@@ -594,7 +605,7 @@ the same period and uncertainty, whose edge comes at the arrival below.
        eight), plus the engine view's mean insertion at each pin's slew of
        15 to 27 and 8.7 to 14.5 ps (189.8 and 115.2 ps)
    * - ``scan_clk``
-     - 470 ps
+     - 475 ps
      - 290 ps
      - The same tree entered from the test clock's port (286.1 and 176.6 ps
        to the engines' pins), plus the same view insertion
@@ -681,8 +692,8 @@ seen in simulation.
 Test
 ----
 
-Each engine has four scan chains of equal length, and each ends in a lockup
-latch (``DLLx1``) before its ``scan_out`` pin. Each top chain is a
+Each engine has four scan chains whose lengths differ by at most one flop,
+and each ends in a lockup latch (``DLLx1``) before its ``scan_out`` pin. Each top chain is a
 placement-ordered segment of top flops, a lockup latch, one engine chain and
 the path to its ``scan_out`` port, which gives 4 x ``NUM_ENGINES`` chains. A
 lockup latch also stands wherever a chain passes from the core clock tree to
@@ -1084,16 +1095,42 @@ covers the first, and 0.25 mW is added to the second. With every macro clocked
 in every cycle the macros draw at most 8 x (8 x 3.77 + 4.02) = 273 mW, and the
 clock gating in the wrappers lowers this to the accessed macros only.
 
-The engine's static drop on the peak run's activity is 0.175% on VDD and
-0.193% on VSS, within its 0.4% share (engine whole run of the closure pass).
-With the first M5 pitch of 4.32 um it read 0.425% and 0.449%. These figures
-are estimates, because the macros' power is only what their Liberty and the
-added 0.25 mW state. The top's drop on the same activity, with each engine at its own
-38.67 mW, is 1.45% on VDD and 1.62% on VSS against its 2.0% share (top
-record run of release 1.1, layout L), so the levels add to 1.62% and
-1.82% against 2.4%. Release 1.0 (layout J) read 1.48% and 1.65%. Layout H read 1.69% and 1.44% on the same grid. The first grid of the closure pass, with M6 straps every 10.8 um,
-1.6 um M8 and M9 straps and one fed M9 strap a bump, read 2.42% and
-3.58%.
+The engine's M5 straps stand every 2.16 um because at a 4.32 um pitch its
+drop read 0.425% on VDD and 0.449% on VSS, over its share. A first top grid
+with M6 straps every 10.8 um, 1.6 um M8 and M9 straps and one fed M9 strap a
+bump read 2.42% and 3.58% against the top's share. Both readings are in the
+runs record, Closure pass.
+
+The figures below come from release 1.3's engine record run and top record
+run, at TT on the peak run's activity, and the sum from the project's
+``ir-sum`` check on those two runs. Both levels are within their shares.
+The figures are estimates, because the macros' power is only what their
+Liberty and the added 0.25 mW state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Power
+     - VDD drop
+     - VSS drop
+     - Share
+   * - Engine
+     - 38.5 mW
+     - 0.194%
+     - 0.174%
+     - 0.4%
+   * - Top
+     - 341.2 mW, engines included
+     - 1.51%
+     - 1.87%
+     - 2.0%
+   * - Sum of both levels
+     -
+     - 1.71%
+     - 2.05%
+     - 2.4%
 
 Peak load and power activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1174,61 +1211,9 @@ Both sign-off configurations take the activity for power and IR drop from the
 peak run, between its figures ``peak_start_ns`` (the first beat of document
 2 x engines) and ``peak_end_ns`` (the last input beat). The workload run still
 gives the throughput figures. At the top, every engine counts with the power
-of the engine's own run, which reads the same window in engine 0.
-
-The table gives power and static IR drop at TT on the top's hand-off layout
-and the engine layout inside it, with every engine at the top counted at its
-own peak-run power. The figures are estimates, because the macros' power is
-only what their Liberty and the added 0.25 mW state. The whole-run workload
-rows average the run with its reset and program load, which is how the
-configurations read the workload before the peak run was added.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 32 16 12 12 12
-
-   * - Level
-     - Run
-     - Power
-     - VDD drop
-     - VSS drop
-     - Share
-   * - Engine
-     - workload, whole run
-     - 23.6 mW
-     - 0.276%
-     - 0.241%
-     - 0.4%
-   * - Engine
-     - workload, steady window
-     - 29.0 mW
-     - 0.282%
-     - 0.256%
-     - 0.4%
-   * - Engine
-     - peak, steady window
-     - 38.8 mW
-     - 0.327%
-     - 0.394%
-     - 0.4%
-   * - Top
-     - workload, whole run
-     - 218.5 mW
-     - 1.47%
-     - 1.73%
-     - 2.0%
-   * - Top
-     - peak, steady window
-     - 344.4 mW
-     - 2.045%
-     - 1.887%
-     - 2.0%
-
-At peak load the top's VDD drop misses its 2.0% share by 0.045%, at the pin
-of engine 0 (179.5, 481.5 um), and the engine's VSS drop leaves 0.006% of its
-share. The worst drops of the two levels add to 2.37% on VDD and 2.28% on VSS,
-which is within the 2.4% that the specification's limit allows at peak load,
-but the top's own share is not met.
+of the engine's own run, which reads the same window in engine 0. The
+power and drops that this activity gives are under Power grid and IR drop,
+above.
 
 
 RTL freeze
