@@ -108,12 +108,17 @@ switch $kind {
     set text [read_text $source]
     set names {}
     foreach prefix {u_core_reset_sync.stages[1] u_reset_pipeline.stages[1]} {
-      set pattern "\\\\([string map {. \\. \[ \\\[ \] \\\]} $prefix]\\S*) +\\("
-      set matches [regexp -all -inline $pattern $text]
-      if {[llength $matches] != 2} {
-        error "bad_inputs: [expr {[llength $matches] / 2}] instances named $prefix* in $source"
+      set pattern "(\\S+) +\\\\([string map {. \\. \[ \\\[ \] \\\]} $prefix]\\S*) +\\("
+      set flops {}
+      foreach {match cell name} [regexp -all -inline $pattern $text] {
+        if {[regexp {^S?DFF|^SDFH} $cell]} {
+          lappend flops $name
+        }
       }
-      lappend names [lindex $matches 1]
+      if {[llength $flops] != 1} {
+        error "bad_inputs: [llength $flops] flops named $prefix* in $source"
+      }
+      lappend names [lindex $flops 0]
     }
     lassign $names stage register
     set net [lindex [pin_net $text $stage QN] 1]

@@ -63,9 +63,14 @@ proc reach {outputs} {
 # Check each synchronizer's last stage
 set failed 0
 foreach {synchronizer allowed} $synchronizers {
-  set stages [get_cells -quiet "$synchronizer.stages\[1\]*"]
+  set stages {}
+  foreach cell [get_cells -quiet "$synchronizer.stages\[1\]*"] {
+    if {[dict exists $register_cells [get_full_name $cell]]} {
+      lappend stages $cell
+    }
+  }
   if {[llength $stages] != 1} {
-    puts "reset_reach: $synchronizer, [llength $stages] cells match its last stage"
+    puts "reset_reach: $synchronizer, [llength $stages] registers match its last stage"
     incr failed
     continue
   }
