@@ -229,14 +229,20 @@ foreach engine_inst $engines group $groups point $pin_points engine [lsearch -al
     }
     $pin disconnect
 
-    # Thread the flops, with a lockup latch where the tree changes
+    # Thread the flops, with a lockup latch where the tree changes.
+    # The latch stands beside the flop whose tree clocks it. Placed at the
+    # next flop instead, one latch stood 180 um below the fabric registers,
+    # and the fabric tree reached down to it with a mean insertion of 284 ps
+    # at SS, against 182 ps without such a latch.
     set last_domain ""
     set last_inst ""
     foreach unit $order {
       lassign $unit members x y domain
       if {$last_domain ne "" && $domain ne $last_domain} {
         set clock_net [[$last_inst findITerm CLK] getNet]
-        set previous [add_lockup $block $lockup_master "scan_lockup_domain_$chain" $previous $clock_net $x $y]
+        lassign [$last_inst getLocation] last_x last_y
+        set previous [add_lockup $block $lockup_master "scan_lockup_domain_$chain" $previous $clock_net \
+          [expr {$last_x / double($dbu)}] [expr {$last_y / double($dbu)}]]
         incr latches
       }
       foreach inst $members {
