@@ -34,46 +34,69 @@ puts [format "eco: before, setup %.1f ps (TNS %.1f ps) at ss, hold %.1f ps at ss
   [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
 
 # Hold the port paths to the flat check's port arrival.
-# Port budgets count from the register nearest the mean clock arrival,
-# whose early and late arrivals carry the derates of its own clock path
-# (layout L: 438.6 to 505.9 ps at the slow corner). The flat check counts
-# them from the core clock's fixed arrival at the ports instead, which the
-# flat reference stage writes. For this session every setup budget of the
-# core clock's ports grows by the amount that the fixed arrival lies
-# outside the register's, so that setup and hold repair both keep it, and
-# the budgets are put back before the stage's own figures are written.
-# An output's capture counts from the register's early arrival plus the
+# Port budgets count from the reference register that the constraints
+# name, whose early and late arrivals carry the derates of its own clock
+# path (layout L: 438.6 to 505.9 ps at the slow corner). The flat check
+# counts them from the core clock's fixed arrival at the ports instead,
+# which the flat reference stage writes. For this session every setup
+# budget of the core clock's ports grows by the amount that the fixed
+# arrival lies outside the register's, so that setup and hold repair both
+# keep it, and the budgets are put back before the stage's own figures are
+# written. An input is launched at the register's late arrival. An
+# output's capture counts from the register's early arrival plus the
 # credit for the clock path that it shares with the launching register,
 # which the flat check does not give. That sum is at most the register's
 # late arrival, so output budgets grow by the amount that the late arrival
 # lies above the fixed one.
 set channel [open $::env(FLAT_REFERENCE)]
-lassign [read $channel] flat_clock flat_corner flat_arrival
-close $channel
-if {$flat_clock ne "clk" || $flat_corner ne "ss" || ![string is double -strict $flat_arrival]} {
-  error "eco: $::env(FLAT_REFERENCE) holds no arrival of clk at ss"
-}
-set top_pin [lindex [at_mean_arrival clk] end]
-with_output_to_variable text {report_arrival -scene ss -digits 6 [get_pins $top_pin]}
-if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> top_early top_late]} {
-  error "eco: no clock arrival at the reference [get_full_name $top_pin]"
-}
-set input_margin [expr {max(0.0, $flat_arrival - $top_late) + 1.0}]
-set output_margin [expr {max(0.0, $top_late - $flat_arrival) + 1.0}]
-puts [format "eco: reference %s at %.1f to %.1f ps, flat check's port arrival %.1f ps; input margin %.1f ps, output margin %.1f ps" \
-  [get_full_name $top_pin] $top_early $top_late $flat_arrival $input_margin $output_margin]
-write_sdc $out/${to}_budgets.sdc
-set channel [open $out/${to}_budgets.sdc]
-set budgets {}
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(set_input_delay|set_output_delay) ([-0-9.]+) (.*-clock \[get_clocks \{clk\}\].*-max.*)$} $line -> command value rest]} {
-    lappend budgets [list $command $value $rest]
+set flat_arrival {}
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line flat_clock flat_corner arrival
+  if {$flat_clock eq "clk" && [string is double -strict $arrival]} {
+    dict set flat_arrival $flat_corner $arrival
   }
 }
 close $channel
+if {![dict exists $flat_arrival ss] || ![dict exists $flat_arrival ff]} {
+  error "eco: $::env(FLAT_REFERENCE) holds no arrival of clk at ss and ff"
+}
+write_sdc $out/${to}_budgets.sdc
+set channel [open $out/${to}_budgets.sdc]
+set budget_text [read $channel]
+close $channel
+set budgets {}
+set hold_budgets {}
+set references {}
+foreach line [split $budget_text \n] {
+  if {[regexp {^(set_input_delay|set_output_delay) ([-0-9.]+) (.*-clock \[get_clocks \{clk\}\].*-max.*)$} $line -> command value rest]} {
+    lappend budgets [list $command $value $rest]
+  }
+  if {[regexp {^set_output_delay ([-0-9.]+) -clock \[get_clocks \{clk\}\].*-min.*(\[get_ports \{[^\}]+\}\])$} $line -> value ports]} {
+    lappend hold_budgets [list $value $ports]
+  }
+  if {[regexp {\-clock \[get_clocks \{clk\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    dict set references $pin 1
+  }
+}
 if {![llength $budgets]} {
   error "eco: no setup budget of the core clock's ports in $out/${to}_budgets.sdc"
 }
+
+# Read the arrival at the register that the budgets name.
+# A second search for the register nearest the mean can pick another one,
+# which once gave 514.8 ps where the budgets counted from 507.2 ps.
+if {[dict size $references] != 1} {
+  error "eco: the core clock's budgets name [dict size $references] reference registers, not one"
+}
+set top_pin [lindex [dict keys $references] 0]
+with_output_to_variable text {report_arrival -scene ss -digits 6 [get_pins $top_pin]}
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> top_early top_late]} {
+  error "eco: no clock arrival at the reference $top_pin"
+}
+set input_margin [expr {max(0.0, [dict get $flat_arrival ss] - $top_late) + 1.0}]
+set output_margin [expr {max(0.0, $top_late - [dict get $flat_arrival ss]) + 1.0}]
+puts [format "eco: reference %s at %.1f to %.1f ps, flat check's port arrival %.1f ps; input margin %.1f ps, output margin %.1f ps" \
+  $top_pin $top_early $top_late [dict get $flat_arrival ss] $input_margin $output_margin]
 proc set_budgets {input_add output_add} {
   foreach budget $::budgets {
     lassign $budget command value rest
@@ -85,6 +108,25 @@ proc set_budgets {input_add output_add} {
 }
 set_budgets $input_margin $output_margin
 puts "eco: [llength $budgets] setup budgets of the core clock's ports raised"
+
+# Hold the outputs to the fixed arrival at the fast corner too.
+# An output's hold counts from the reference register's late arrival less
+# the shared clock path, which lay 42 ps below the flat check's 333 ps for
+# s_axis_tready at FF. A virtual clock at the fixed fast arrival adds the
+# flat check's hold to every output. It is met at the slow corner by far,
+# where the fixed arrival is later.
+create_clock -name clk_ports_fast -period [get_property [get_clocks clk] period]
+set_clock_latency -source [dict get $flat_arrival ff] [get_clocks clk_ports_fast]
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) clk\n} $budget_text -> hold_uncertainty]} {
+  error "eco: no hold uncertainty of clk in $out/${to}_budgets.sdc"
+}
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_ports_fast]
+foreach budget $hold_budgets {
+  lassign $budget value ports
+  set_output_delay $value -clock [get_clocks clk_ports_fast] -min -add_delay {*}[eval list $ports]
+}
+puts [format "eco: %d output hold budgets also against the fixed arrival of %.1f ps at ff, uncertainty %.1f ps" \
+  [llength $hold_budgets] [dict get $flat_arrival ff] $hold_uncertainty]
 
 # Free the rows and open an incremental route
 remove_fillers

@@ -8,11 +8,13 @@ set port_arrival {
   scan_clk {ss 475 ff 290}
 }
 
-# Write the core clock's arrival at the slow corner for the ECO stage
+# Write the core clock's arrival at both corners for the ECO stage
 if {[info script] eq $::argv0} {
   set path [lindex $::argv 0]
   set channel [open $path w]
-  puts $channel [list clk ss [dict get $port_arrival clk ss]]
+  foreach corner {ss ff} {
+    puts $channel [list clk $corner [dict get $port_arrival clk $corner]]
+  }
   close $channel
-  puts "flat_reference: clk at [dict get $port_arrival clk ss] ps at ss, in $path"
+  puts "flat_reference: clk at [dict get $port_arrival clk ss] ps at ss and [dict get $port_arrival clk ff] ps at ff, in $path"
 }
