@@ -248,7 +248,7 @@ number 16'h4A50, manufacturer 11'h000 and the fixed bit 1). The
 manufacturer field is a placeholder, so you must set the parameter to the
 chip's manufacturer code and part number. Bits 31:28 of the parameter are
 ignored. The version field comes from four revision cells and reads 4'h2
-in release 1.3, so the default block reads 32'h24A5_0001. The ID register
+in releases 1.3 and 1.4, so the default block reads 32'h24A5_0001. The ID register
 at AHB-Lite offset 0x000 reads the same value. Give each instance its own
 parameter if your test software must tell them apart.
 
@@ -448,17 +448,17 @@ Sign-off state
      - Setup at SS
      - Hold at FF
    * - Engine partition
-     - SIGNOFF PASS in the release run of release 1.3 (29 checks)
-     - +16.9 ps
-     - +6.8 ps
+     - SIGNOFF PASS in the release run of release 1.4 (29 checks)
+     - +23.8 ps
+     - +7.9 ps
    * - Top
-     - SIGNOFF PASS in the release run of release 1.3 (30 checks)
-     - +19.2 ps (every mode)
-     - +8.3 ps (worst of func, bist and shift at SS, TT and FF)
+     - SIGNOFF PASS in the release run of release 1.4 (30 checks)
+     - +20.2 ps (every mode)
+     - +3.3 ps (worst of func, bist and shift at SS, TT and FF)
 
 Flat timing across both levels passes in every mode and corner. Its least
-setup slack at SS, +13.4 ps, is inside the engine (``u_path_seq.a_rows``),
-and the least on a port path is +16.9 ps at ``m_axis_tdata``. The scan
+setup slack at SS, +4.2 ps, is on a port path, from ``m_axis_tready`` into
+``u_row_pack.read_select[6]``, and its least hold slack is +8.0 ps at FF. The scan
 shift, BIST and rounding simulations pass on the final netlists. They are
 zero-delay runs on the kit's cell models, and their timing rests on the
 sign-off timing checks.

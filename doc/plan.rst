@@ -561,8 +561,8 @@ the interface specification, section Resets.
        paths are both timed at 10 ns.
 
 In test mode the ``clock_mux`` wrappers put ``scan_clk`` on the core and
-fabric clock trees, and the ``reset_sync`` wrappers pass their reset port
-through unchanged. Every clock gate takes ``scan_en`` on its test enable.
+fabric clock trees, and the core reset synchronizer passes ``rst_n``
+through unchanged. The stream ports' synchronizers have no such bypass. Every clock gate takes ``scan_en`` on its test enable.
 Synthesis builds each ``clock_mux`` from one AND-OR cell and an inverter, so
 that each clock reaches the tree through one arc. The core tree spans the L
 and starts the engines early by their own insertion delay, so it is far
@@ -648,13 +648,17 @@ figure, a port's required time moves only when the figure is changed.
 
 The top's ECO stage holds its port paths to the same figure. For its own
 session it raises each setup budget of a core clock input by the amount
-that the figure lies above the late arrival of the top's reference
-register, and each output budget by the amount that the late arrival lies
-above the figure, plus 1 ps each. The constraints credit an output path
-with the clock path that its register shares with the reference register,
-which the flat check does not, and that credit is at most the reference
-register's spread of early and late arrival. On release 1.3's top the
-register arrives at 486.1 to 561.0 ps at SS, so outputs get 37.0 ps.
+that the figure lies above the late arrival of the reference register that
+the budgets name, and each output budget by the amount that the late
+arrival lies above the figure, plus 1 ps each. The constraints credit an
+output path with the clock path that its register shares with the
+reference register, which the flat check does not, and that credit is at
+most the reference register's spread of early and late arrival. On release
+1.4's top the register arrives at 440.6 to 507.2 ps at SS, so inputs get
+18.8 ps and outputs 1.0 ps. The same credit lowers an output's hold
+requirement, so the session also holds every core clock output against a
+virtual clock at the figure's fast arrival (325 ps), which the slow corner
+meets by far.
 
 
 Memories
@@ -766,7 +770,8 @@ so that the lane's buffer select stays local. The program macro sits on the
 north edge, away from the engine's pins, and the logic runs between the
 macro columns. The pins are on the south edge between the columns, grouped
 from west to east as test and BIST, results, credits, the clock and the
-input trunk. The final layout holds 35,533 cells at 67.5% utilization.
+input trunk. Release 1.4's final layout holds 35,871 cells, 580 of them
+spares, at 67.5% utilization.
 
 L outline
 ~~~~~~~~~
@@ -956,36 +961,36 @@ the level becomes, so that a register can be added by metal.
      - Top's choice (share of the kind)
    * - inv
      - INVx*
-     - INVx1 (94%)
+     - INVx1 (93%)
      - INVx1 (99%)
    * - buf
      - BUFx*
      - BUFx2 (4 of 4)
-     - BUFx2 (43%)
+     - BUFx2 (38%)
    * - nand2
      - NAND2x*
-     - NAND2x1 (96%)
-     - NAND2x1 (97%)
+     - NAND2x1 (95%)
+     - NAND2x1 (8 of 11)
    * - nor2
      - NOR2x*
-     - NOR2x1 (98%)
+     - NOR2x1 (97%)
      - NOR2x1 (100%)
    * - aoi
      - AOI*x*
-     - AOI21x1 (61%)
-     - AOI21x1 (56%)
+     - AOI21x1 (64%)
+     - AOI21x1 (10 of 17)
    * - oai
      - OAI*x*
-     - OAI22x1 (80%)
-     - OAI22x1 (51%)
+     - OAI22x1 (82%)
+     - OAI22x1 (85%)
    * - xor2, xnor2
      - XOR2x*, XNOR2x*
-     - XOR2x2 (85%), XNOR2x2 (81%)
-     - XOR2x2 (9 of 9), XNOR2x2 (2 of 2)
+     - XOR2x2 (88%), XNOR2x2 (85%)
+     - XOR2x2 (6 of 6), XNOR2x2 (4 of 4)
    * - mux2
      - AO22x*
      - AO22x1 (82%)
-     - AO22x2 (90%)
+     - AO22x1 (81%)
    * - flop
      - SDFHx*
      - SDFHx1 (100%)
@@ -1000,7 +1005,7 @@ that holds every kind. The stage samples the free rows every 2 um and
 chooses group places until every sample lies within 21 um of a group's
 centre, which leaves 4 um for the group's own width and a register's. The
 reach thus sets the number of groups: 29 in the engine, whose logic fills
-one block between the macros, and 96 in the top, whose logic runs along
+one block between the macros, and 97 in the top, whose logic runs along
 narrow channels.
 
 The spare area is measured against the level's functional standard
@@ -1011,12 +1016,12 @@ once repair and the tree have added their cells, enough for a few
 hundred gates of fixes in the engine. The budget is shared out over the
 groups. Past one cell of each kind, each added cell goes to the kind that
 is furthest below its share of the level's cells, so the engine's groups
-take 3 inverters and 4 flops. In the top, the least content (two
+take 4 inverters and 4 flops. In the top, the least content (two
 inverters and one cell of each other kind) in its groups already takes
 2.7% of the cells after the scan swap, so its groups hold no more.
 
 The figures below are those of ``flow/check/spares.tcl`` on release
-1.3's build, placed and final. The spare area is given against the
+1.4's build, placed and final. The spare area is given against the
 functional cells' area.
 
 .. list-table::
@@ -1028,22 +1033,22 @@ functional cells' area.
      - Top
    * - Groups
      - 29
-     - 96
+     - 97
    * - Cells in a group
-     - 19
+     - 20
      - 14
    * - Spare cells
-     - 551
-     - 1,344
+     - 580
+     - 1,358
    * - Spare area, um2
-     - 79.1
-     - 149.8
+     - 80.3
+     - 149.9
    * - Share, placed and final
-     - 1.59% and 1.50%
-     - 2.30% and 2.16%
+     - 1.60% and 1.52%
+     - 2.32% and 2.21%
    * - Farthest register or clock gate, placed and final, um
-     - 21.4 and 21.4
-     - 22.2 and 22.2
+     - 21.8 and 21.9
+     - 22.4 and 23.1
 
 Every spare input is tied low through the group's own tie cells, and every
 output is left open. The flops' clock pins are tied low, so they load no
@@ -1101,11 +1106,11 @@ with M6 straps every 10.8 um, 1.6 um M8 and M9 straps and one fed M9 strap a
 bump read 2.42% and 3.58% against the top's share. Both readings are in the
 runs record, Closure pass.
 
-The figures below come from release 1.3's engine record run and top record
+The figures below come from release 1.4's engine record run and top record
 run, at TT on the peak run's activity, and the sum from the project's
-``ir-sum`` check on those two runs. Both levels are within their shares.
-The figures are estimates, because the macros' power is only what their
-Liberty and the added 0.25 mW state.
+``ir-sum`` check on the engine's release run and the top's record run.
+Both levels are within their shares. The figures are estimates, because
+the macros' power is only what their Liberty and the added 0.25 mW state.
 
 .. list-table::
    :header-rows: 1
@@ -1117,19 +1122,19 @@ Liberty and the added 0.25 mW state.
      - VSS drop
      - Share
    * - Engine
-     - 38.5 mW
-     - 0.194%
-     - 0.174%
+     - 38.6 mW
+     - 0.196%
+     - 0.184%
      - 0.4%
    * - Top
-     - 341.2 mW, engines included
-     - 1.51%
-     - 1.87%
+     - 341.4 mW, engines included
+     - 1.57%
+     - 1.38%
      - 2.0%
    * - Sum of both levels
      -
-     - 1.71%
-     - 2.05%
+     - 1.77%
+     - 1.57%
      - 2.4%
 
 Peak load and power activity

@@ -120,9 +120,15 @@ Numbers are those of ``top_after`` and ``engine_after``.
        to 4 ``hclk`` cycles on its own, so BIST_DONE rising a core cycle
        after BIST_BUSY falls is allowed.
    * - Engine 7, reset value of ``path_table.descend_steps`` bit 41
-     - It matters only for a program that reaches step 41 without writing
-       it, and the interface specification gives such a step unknown
-       contents.
+       (releases 1.0 to 1.3)
+     - It mattered for any program that kept step 41 through ``rst_n``:
+       the program memory keeps its words over ``rst_n`` and a reload may
+       rewrite only some steps, but the reset cleared the step kinds, so a
+       kept step read as END. The survivor pointed at that fault, which
+       the bench's ``reset_core`` run shows on release 1.3. Since release
+       1.4 the kinds have no ``rst_n`` reset and BIST alone clears them,
+       so the mutation is no longer drawn, and the mutant that holds the
+       BIST clear on is caught.
    * - Top 92 (``walk_narrow`` never set), top 96 (a one-read verify also
        enters the verify state), engine 104 (``table_more`` held at 1)
      - Each adds reads to a search and returns the same rows: a narrow
@@ -193,6 +199,29 @@ survivors, with the top's window lane enable renumbered to top 9 (was 10)
 by the revision cells' RTL. Scores: top 26 of 30 and 17 of 20, engine
 28 of 30 (1 more proved by the check) and 17 of 20. The spare cells add no
 RTL and so no mutant.
+
+Release 1.4
+-----------
+
+Release 1.4's RTL changes the draw at both levels. The engine's record
+run drew the BIST clear of the path table's step kinds as mutant 5 (held
+on), which the ``reset_tap`` run catches, and the old survivor 7 (the
+kinds' reset value) is no longer drawn, since the kinds have no ``rst_n``
+reset. The engine's survivors are 11 (program memory read enable held at
+1) and, in control logic, 93, 97 and 104, as above. Mutant 18 (a term of
+``bad_point`` in ``extract_cast`` held at 0) was proved equivalent by the
+sign-off command itself. Scores: engine 29 of 30 (1 proved equivalent) and
+17 of 20. In the top's record run the survivors are 7
+(``window_fill.bad_beat``), 11 (a window lane's enable), 15 (the
+``run_edge`` condition inverted in the logic of ``bist_cdc.bist_ended``)
+and 21 (program memory read enable), and in control logic 92, 96 and 98;
+scores 26 of 30 and 17 of 20. A mutants run on release 1.3's commit
+gave the same seven mutations as its survivors (numbered 7, 10, 14 and
+21; 92, 96 and 98), so release 1.4 leaves no new survivor, and none lies
+in the changed dispatch, stream or path table logic. The numbers of the
+same mutation differ between runs (the first top record run of release
+1.4 drew the ``bist_ended`` mutant as 10), so each run's report is the
+reference for its numbers.
 
 What was not checked
 --------------------
