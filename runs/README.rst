@@ -926,8 +926,7 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - --
      - --
-   * - Engine from the RTL with spares, release build (`release 1.3
-     <release_1_3.rst>`_)
+   * - Engine from the RTL with spares, release build (`release 1.3 <release_1_3.rst>`_)
      - 80f88da
      - engine
      - final, GDS and views
@@ -957,8 +956,7 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 45,578 cells
-   * - Top record run with the first release layout (`release 1.3
-     <release_1_3.rst>`_)
+   * - Top record run with the first release layout (`release 1.3 <release_1_3.rst>`_)
      - 5628ce7
      - top
      - SIGNOFF FAIL, ir (VSS 2.04%)
@@ -1008,6 +1006,116 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 45,673 cells
+   * - Engine from the RTL, release build (`release 1.4 <release_1_4.rst>`_)
+     - 0e47fbf
+     - engine
+     - final, GDS and views
+     - +19.8
+     - 0.0
+     - 7.3
+     - --
+     - 0
+     - 35,871 cells (580 spare)
+   * - Top, port synchronizers at the core synchronizer (`release 1.4 <release_1_4.rst>`_)
+     - work tree
+     - top
+     - global route, stopped (setup miss over 71.4 ps)
+     - -86.2
+     - -629.0
+     - 8.1
+     - 2
+     - --
+     - 43,874 cells
+   * - Top, each port synchronizer free (`release 1.4 <release_1_4.rst>`_)
+     - work tree
+     - top
+     - global route, stopped
+     - -78.3
+     - -678.7
+     - --
+     - --
+     - --
+     - --
+   * - Top, synchronizers at their pins, release build (`release 1.4 <release_1_4.rst>`_)
+     - 0e47fbf
+     - top
+     - routed, ECO, GDS
+     - +10.9
+     - 0.0
+     - 8.6
+     - --
+     - 0
+     - 43,999 cells (1,358 spare)
+   * - Top record run of that top (`release 1.4 <release_1_4.rst>`_)
+     - 0e47fbf
+     - top
+     - SIGNOFF FAIL, levels (the engine's run judged another build's GDS)
+     - +10.3
+     - 0.0
+     - 8.3
+     - --
+     - 0
+     - 43,999 cells
+   * - Top, lockup latches at their clocking flops (`release 1.4 <release_1_4.rst>`_)
+     - 3ec2210
+     - top
+     - routed, ECO, GDS
+     - +11.6
+     - 0.0
+     - 7.5
+     - --
+     - 0
+     - 42,884 cells
+   * - Top, ECO holding ports to the flat check, release build (`release 1.4 <release_1_4.rst>`_)
+     - 8cc81ad
+     - top
+     - routed, ECO, GDS
+     - +11.6
+     - 0.0
+     - 3.3
+     - --
+     - 0
+     - 42,884 cells (1,358 spare)
+   * - Release 1.4, engine record run (`release 1.4 <release_1_4.rst>`_)
+     - 0e47fbf
+     - engine
+     - SIGNOFF PASS, 28 checks
+     - +23.8
+     - 0.0
+     - 7.9
+     - --
+     - 0
+     - 35,871 cells
+   * - Release 1.4, engine release run (`release 1.4 <release_1_4.rst>`_)
+     - 0e47fbf
+     - engine
+     - SIGNOFF PASS, 29 checks, the record compared
+     - +23.8
+     - 0.0
+     - 7.9
+     - --
+     - 0
+     - 35,871 cells
+   * - Release 1.4, top record run (`release 1.4 <release_1_4.rst>`_)
+     - 8cc81ad
+     - top
+     - SIGNOFF PASS, 29 checks
+     - +20.2
+     - 0.0
+     - 3.3
+     - --
+     - 0
+     - 42,884 cells
+   * - Release 1.4, top release run (`release 1.4 <release_1_4.rst>`_)
+     - 3a64da9
+     - top
+     - SIGNOFF PASS, 30 checks, the record compared
+     - +20.2
+     - 0.0
+     - 3.3
+     - --
+     - 0
+     - 42,884 cells
 
 Records
 -------
@@ -1029,6 +1137,7 @@ Records
 * `Release 1.1: engine feed, placement margin, CI time and scripts <release_1_1.rst>`_
 * `Release 1.2: DECIMAL64 rounding as a functional ECO <release_1_2.rst>`_
 * `Release 1.3: full-layer revision with spare cells and a metal-programmable version <release_1_3.rst>`_
+* `Release 1.4: core-reset faults mended, both levels laid out again <release_1_4.rst>`_
 
 Pictures
 --------
@@ -1068,6 +1177,9 @@ To renew a picture, run its target and then the script, for example::
    * - ``top_final_1_3.png``
      - Routed top of release 1.3 after the ECO stage
      - ``make top-picture`` on release 1.3's build, reduced
+   * - ``top_final_1_4.png``
+     - Routed top of release 1.4 after the ECO stage
+     - ``make top-picture`` on release 1.4's build, reduced
    * - ``top_placed.png``
      - Top placement of the first floorplan (the run with 6,383 tracks of
        overflow)
