@@ -1321,15 +1321,16 @@ module jpe_tb;
   // ---------------------------------------------------------------------------------------------
   // resets
 
-  // Hold rst_n for its minimum length and release it on a rising edge. The stream master is
-  // reset too, so its packet is cut and what was in flight is dropped from the scoreboard.
-  task automatic pulse_core_reset();
+  // Hold rst_n for its minimum length, or for cycles, and release it on a rising edge. The
+  // stream master is reset too, so its packet is cut and what was in flight is dropped from the
+  // scoreboard.
+  task automatic pulse_core_reset(input int cycles = CORE_RESET_CYCLES);
     core_edge();
     progress("rst_n asserted");
     stream_abort = 1'b1;
     rst_n <= 1'b0;
     s_axis_tvalid <= 1'b0;
-    repeat (CORE_RESET_CYCLES) core_edge();
+    repeat (cycles) core_edge();
     if (stream_active) fatal("stream driver still running in reset");
     stream_abort = 1'b0;
     expected_docs.delete();
@@ -1706,6 +1707,7 @@ module jpe_tb;
     column_shift = 4;
     wait_drained(100 * beat_count, "reset_core after reload");
     check_steps_kept();
+    check_program_kept();
     check_stream_in_reset();
     check_prog_after_core_reset();
   endtask
@@ -1978,6 +1980,49 @@ module jpe_tb;
     start_stream(0, doc_count - 1);
     wait_drained(4000, "key case after rst_n and step 2");
     progress($sformatf("%0d rows in all, %0d matched", rows_received, rows_matched));
+  endtask
+
+  // Load the key case, reset the core, and open a new load with one word from 0 to 6, which
+  // writes only the staging register. COMMIT must then bring back the steps that rst_n kept.
+  task automatic check_program_kept();
+    int holds [3] = '{16, 23, 19};
+    logic [31:0] status;
+    logic [31:0] data;
+    int step;
+    int word;
+    build_key_case(engine_count, 1'b0);
+    column_shift = 0;
+    foreach (holds[round]) begin
+      case_name = $sformatf("keys round %0d", round);
+      load_program(0);
+      start_stream(0, doc_count - 1);
+      wait_drained(4000, $sformatf("program kept round %0d before rst_n", round));
+      progress($sformatf("%0d rows before rst_n, %0d matched", rows_received, rows_matched));
+      pulse_core_reset(holds[round]);
+      progress($sformatf("rst_n held for %0d clk cycles", holds[round]));
+
+      // Open a load with one staging word
+      repeat (60) core_edge();
+      word = random_below(7);
+      step = random_below(PROG_WORDS);
+      data = next_random();
+      progress($sformatf("writing PROG word %0d of step %0d alone, data %h", word, step, data));
+      ahb_write(prog_address(step, word), data, 1'b0);
+      repeat (4) fabric_edge();
+      read_status(status);
+      if (status[STATUS_LOAD_OPEN] !== 1'b1 || status[STATUS_PROG_VALID] !== 1'b0) begin
+        fail($sformatf("STATUS %h after PROG word %0d, expected LOAD_OPEN 1 and PROG_VALID 0", status, word));
+      end
+
+      // Commit the kept program
+      ahb_write(ADDRESS_COMMIT, 32'h0, 1'b0);
+      repeat (4) fabric_edge();
+      check_status(32'h1 << STATUS_PROG_VALID | 32'h1 << STATUS_LOAD_OPEN, 32'h1 << STATUS_PROG_VALID,
+                   "PROG_VALID 1 and LOAD_OPEN 0 after COMMIT");
+      start_stream(0, doc_count - 1);
+      wait_drained(4000, $sformatf("program kept round %0d after COMMIT", round));
+      progress($sformatf("%0d rows in all, %0d matched", rows_received, rows_matched));
+    end
   endtask
 
   // Assert rst_n at 14 points inside a clk period under full traffic in both directions. The
