@@ -76,12 +76,13 @@ module path_table
     end
   end
 
-  // Rebuild the table one path every three cycles after every write
+  // Rebuild the table one path every three cycles after every write and after every reset
   // The stops settle, the first one is found, then the path is taken. A path that reaches step 63
-  // without a LEAF finds no stop and is dropped.
+  // without a LEAF finds no stop and is dropped. The reset starts a rebuild from the kinds that it
+  // leaves alone, so that a reload writing no step still finds the paths of the steps kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      busy <= 1'b1;
       phase <= '0;
       ahead <= '1;
       path_count <= '0;
