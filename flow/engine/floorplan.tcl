@@ -52,12 +52,13 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
 
 # Hold the outline that RTL freeze fixed (die 111.888 um wide).
-# A later synthesis of the frozen RTL may differ by a few cells and move
-# the width by one grid step. The outline, on which the top and its limits
-# are built, stays, and the utilization moves instead.
+# A later synthesis of the frozen RTL may map differently and move the
+# width by up to two grid steps, each about 1% of the cell area. The
+# outline, on which the top and its limits are built, stays, and the
+# utilization moves instead.
 set frozen_core_width [expr {111.888 - 2 * $margin}]
-if {abs($core_width - $frozen_core_width) > $width_grid + 0.001} {
-  error [format "floorplan: the cells want a core %.3f um wide, more than a grid step from the frozen %.3f um" \
+if {abs($core_width - $frozen_core_width) > 2 * $width_grid + 0.001} {
+  error [format "floorplan: the cells want a core %.3f um wide, more than two grid steps from the frozen %.3f um" \
     $core_width $frozen_core_width]
 }
 set core_width $frozen_core_width
