@@ -272,9 +272,9 @@ Engine units
      - One ``sram_64x256``, one step a word.
    * - ``path_table``
      - Keeps the kind of each step as it is written and rebuilds the list
-       of paths after every write, one path every three cycles. The kinds
-       survive ``rst_n``, as the program memory's words do, and BIST clears
-       them.
+       of paths after every write and at the end of every reset, one path
+       every three cycles. The kinds survive ``rst_n``, as the program
+       memory's words do, and BIST clears them.
    * - ``path_seq``
      - Fetches steps, walks each path one level at a time, issues row reads
        and chases matched offsets. Up to three walks of one document are in
