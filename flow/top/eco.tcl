@@ -52,13 +52,15 @@ set channel [open $::env(FLAT_REFERENCE)]
 set flat_arrival {}
 foreach line [split [string trim [read $channel]] \n] {
   lassign $line flat_clock flat_corner arrival
-  if {$flat_clock eq "clk" && [string is double -strict $arrival]} {
-    dict set flat_arrival $flat_corner $arrival
+  if {[string is double -strict $arrival]} {
+    dict set flat_arrival $flat_clock $flat_corner $arrival
   }
 }
 close $channel
-if {![dict exists $flat_arrival ss] || ![dict exists $flat_arrival ff]} {
-  error "eco: $::env(FLAT_REFERENCE) holds no arrival of clk at ss and ff"
+foreach {clock corner} {clk ss clk ff tck ff} {
+  if {![dict exists $flat_arrival $clock $corner]} {
+    error "eco: $::env(FLAT_REFERENCE) holds no arrival of $clock at $corner"
+  }
 }
 write_sdc $out/${to}_budgets.sdc
 set channel [open $out/${to}_budgets.sdc]
@@ -93,10 +95,10 @@ with_output_to_variable text {report_arrival -scene ss -digits 6 [get_pins $top_
 if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> top_early top_late]} {
   error "eco: no clock arrival at the reference $top_pin"
 }
-set input_margin [expr {max(0.0, [dict get $flat_arrival ss] - $top_late) + 1.0}]
-set output_margin [expr {max(0.0, $top_late - [dict get $flat_arrival ss]) + 1.0}]
+set input_margin [expr {max(0.0, [dict get $flat_arrival clk ss] - $top_late) + 1.0}]
+set output_margin [expr {max(0.0, $top_late - [dict get $flat_arrival clk ss]) + 1.0}]
 puts [format "eco: reference %s at %.1f to %.1f ps, flat check's port arrival %.1f ps; input margin %.1f ps, output margin %.1f ps" \
-  $top_pin $top_early $top_late [dict get $flat_arrival ss] $input_margin $output_margin]
+  $top_pin $top_early $top_late [dict get $flat_arrival clk ss] $input_margin $output_margin]
 proc set_budgets {input_add output_add} {
   foreach budget $::budgets {
     lassign $budget command value rest
@@ -116,7 +118,7 @@ puts "eco: [llength $budgets] setup budgets of the core clock's ports raised"
 # flat check's hold to every output. It is met at the slow corner by far,
 # where the fixed arrival is later.
 create_clock -name clk_ports_fast -period [get_property [get_clocks clk] period]
-set_clock_latency -source [dict get $flat_arrival ff] [get_clocks clk_ports_fast]
+set_clock_latency -source [dict get $flat_arrival clk ff] [get_clocks clk_ports_fast]
 if {![regexp {set_clock_uncertainty -hold ([0-9.]+) clk\n} $budget_text -> hold_uncertainty]} {
   error "eco: no hold uncertainty of clk in $out/${to}_budgets.sdc"
 }
@@ -126,7 +128,35 @@ foreach budget $hold_budgets {
   set_output_delay $value -clock [get_clocks clk_ports_fast] -min -add_delay {*}[eval list $ports]
 }
 puts [format "eco: %d output hold budgets also against the fixed arrival of %.1f ps at ff, uncertainty %.1f ps" \
-  [llength $hold_budgets] [dict get $flat_arrival ff] $hold_uncertainty]
+  [llength $hold_budgets] [dict get $flat_arrival clk ff] $hold_uncertainty]
+
+# Hold the TAP inputs to tck's fixed arrival at the fast corner.
+# Their budgets count from the register nearest the mean tck arrival,
+# which lay 36 ps after the flat check's 125 ps at FF, so that tdi missed
+# its hold there by 1.6 ps. The latency holds at the slow corner as well,
+# where it overstates hold, and the 8 ns setup budget of tdi and tms
+# leaves room for whatever delay the repair adds.
+set tap_inputs {}
+foreach line [split $budget_text \n] {
+  if {[regexp {^set_input_delay ([-0-9.]+) -clock \[get_clocks \{tck\}\].*-min.*(\[get_ports \{[^\}]+\}\])$} $line -> value ports]} {
+    lappend tap_inputs [list $value $ports]
+  }
+}
+if {![llength $tap_inputs]} {
+  error "eco: no hold budget of the TAP inputs in $out/${to}_budgets.sdc"
+}
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) tck\n} $budget_text -> tap_uncertainty]} {
+  error "eco: no hold uncertainty of tck in $out/${to}_budgets.sdc"
+}
+create_clock -name tck_ports_fast -period [get_property [get_clocks tck] period]
+set_clock_latency -source [dict get $flat_arrival tck ff] [get_clocks tck_ports_fast]
+set_clock_uncertainty -hold $tap_uncertainty [get_clocks tck_ports_fast]
+foreach budget $tap_inputs {
+  lassign $budget value ports
+  set_input_delay $value -clock [get_clocks tck_ports_fast] -min -add_delay {*}[eval list $ports]
+}
+puts [format "eco: %d TAP input hold budgets also against the fixed arrival of %.1f ps at ff" \
+  [llength $tap_inputs] [dict get $flat_arrival tck ff]]
 
 # Free the rows and open an incremental route
 remove_fillers

@@ -8,13 +8,16 @@ set port_arrival {
   scan_clk {ss 475 ff 290}
 }
 
-# Write the core clock's arrival at both corners for the ECO stage
+# Write the core clock's and tck's arrivals at both corners for the ECO stage
 if {[info script] eq $::argv0} {
   set path [lindex $::argv 0]
   set channel [open $path w]
-  foreach corner {ss ff} {
-    puts $channel [list clk $corner [dict get $port_arrival clk $corner]]
+  foreach clock {clk tck} {
+    foreach corner {ss ff} {
+      puts $channel [list $clock $corner [dict get $port_arrival $clock $corner]]
+    }
+    puts "flat_reference: $clock at [dict get $port_arrival $clock ss] ps at ss and [dict get $port_arrival $clock ff] ps at ff"
   }
   close $channel
-  puts "flat_reference: clk at [dict get $port_arrival clk ss] ps at ss and [dict get $port_arrival clk ff] ps at ff, in $path"
+  puts "flat_reference: written to $path"
 }
