@@ -4,11 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, and each
 fault shown with a failing case was fixed in the plan. The table keeps every
 finding with the test or run that covers it. Bench runs are named by their
-``test=`` argument. The engine's release run of release 1.4, SIGNOFF
+``test=`` argument. The engine's release run of release 1.5, SIGNOFF
 PASS with 29 checks, passes its bench check on eleven of them, on the RTL
 and on its netlists. The top's bench check on all twelve,
 ``test=test_mode`` included, is part of the top's release run of release
-1.4. The runs record gives the layout runs named here.
+1.5. The runs record gives the layout runs named here.
 
 .. list-table::
    :header-rows: 1

@@ -248,7 +248,7 @@ number 16'h4A50, manufacturer 11'h000 and the fixed bit 1). The
 manufacturer field is a placeholder, so you must set the parameter to the
 chip's manufacturer code and part number. Bits 31:28 of the parameter are
 ignored. The version field comes from four revision cells and reads 4'h2
-in releases 1.3 and 1.4, so the default block reads 32'h24A5_0001. The ID register
+in releases 1.3 to 1.5, so the default block reads 32'h24A5_0001. The ID register
 at AHB-Lite offset 0x000 reads the same value. Give each instance its own
 parameter if your test software must tell them apart.
 
@@ -416,7 +416,7 @@ The next ECO
 
 The released RTL and scripts stay as they are, so that ``make`` at the
 release's commit rebuilds the released database, checked against the
-release's SHA-256 sums (``runs/release_1_3.sha256``, with
+release's SHA-256 sums (``runs/release_1_5.sha256``, with
 ``eco/manifest.py``). An ECO then takes this form:
 
 #. RTL and test changes are patches in ``eco/``, which make applies to a
@@ -448,17 +448,18 @@ Sign-off state
      - Setup at SS
      - Hold at FF
    * - Engine partition
-     - SIGNOFF PASS in the release run of release 1.4 (29 checks)
-     - +23.8 ps
-     - +7.9 ps
+     - SIGNOFF PASS in the release run of release 1.5 (29 checks)
+     - +26.3 ps
+     - +8.6 ps
    * - Top
-     - SIGNOFF PASS in the release run of release 1.4 (30 checks)
-     - +20.2 ps (every mode)
-     - +3.3 ps (worst of func, bist and shift at SS, TT and FF)
+     - SIGNOFF PASS in the release run of release 1.5 (30 checks)
+     - +23.0 ps (every mode)
+     - +9.4 ps (worst of func, bist and shift at SS, TT and FF)
 
 Flat timing across both levels passes in every mode and corner. Its least
-setup slack at SS, +4.2 ps, is on a port path, from ``m_axis_tready`` into
-``u_row_pack.read_select[6]``, and its least hold slack is +8.0 ps at FF. The scan
+setup slack at SS, +20.6 ps, is inside the top, from
+``u_stream_rx.main_keep[23]`` into ``u_stream_rx.beat_data[63]``, and its
+least hold slack is +8.6 ps at FF, on a scan input inside the engines. The scan
 shift, BIST and rounding simulations pass on the final netlists. They are
 zero-delay runs on the kit's cell models, and their timing rests on the
 sign-off timing checks.

@@ -598,7 +598,7 @@ parameter ``IDCODE``, which chip integration sets. Its manufacturer field is
 a placeholder. The version field does not come from the parameter, whose
 bits 31:28 are ignored. It is driven by four revision cells, each a high and
 a low tie cell placed side by side, so that a change of metal and vias alone
-can set any version. Releases 1.3 and 1.4 read version 4'h2, and each
+can set any version. Releases 1.3 to 1.5 read version 4'h2, and each
 metal-only revision increments it.
 
 .. list-table::

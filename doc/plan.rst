@@ -654,11 +654,15 @@ arrival lies above the figure, plus 1 ps each. The constraints credit an
 output path with the clock path that its register shares with the
 reference register, which the flat check does not, and that credit is at
 most the reference register's spread of early and late arrival. On release
-1.4's top the register arrives at 440.6 to 507.2 ps at SS, so inputs get
-18.8 ps and outputs 1.0 ps. The same credit lowers an output's hold
+1.5's top the register arrives at 461.0 to 532.7 ps at SS, so inputs get
+1.0 ps and outputs 8.7 ps. The same credit lowers an output's hold
 requirement, so the session also holds every core clock output against a
 virtual clock at the figure's fast arrival (325 ps), which the slow corner
-meets by far.
+meets by far. The TAP inputs count from the register nearest the mean
+``tck`` arrival, which at FF can lie well after ``tck``'s figure (125 ps),
+so the session holds ``tdi`` and ``tms`` against a virtual clock at that
+figure as well. That clock overstates their hold at the slow corner, and
+their 8 ns setup budget covers the delay that the repair adds.
 
 
 Memories
@@ -770,8 +774,14 @@ so that the lane's buffer select stays local. The program macro sits on the
 north edge, away from the engine's pins, and the logic runs between the
 macro columns. The pins are on the south edge between the columns, grouped
 from west to east as test and BIST, results, credits, the clock and the
-input trunk. Release 1.4's final layout holds 35,871 cells, 580 of them
-spares, at 67.5% utilization.
+input trunk. Release 1.5's final layout holds 37,354 cells, 609 of them
+spares, at 68.0% utilization.
+
+The outline is fixed from RTL freeze on. A later synthesis of the frozen
+RTL can map to a slightly different area, and the floorplan then keeps the
+outline for a core up to two grid steps wider or narrower than 62% would
+give, and lets the starting utilization move instead. Release 1.5's cells
+(4,429.2 um2) start at 62.4%.
 
 L outline
 ~~~~~~~~~
@@ -1016,12 +1026,12 @@ once repair and the tree have added their cells, enough for a few
 hundred gates of fixes in the engine. The budget is shared out over the
 groups. Past one cell of each kind, each added cell goes to the kind that
 is furthest below its share of the level's cells, so the engine's groups
-take 4 inverters and 4 flops. In the top, the least content (two
+take 5 inverters and 4 flops. In the top, the least content (two
 inverters and one cell of each other kind) in its groups already takes
 2.7% of the cells after the scan swap, so its groups hold no more.
 
 The figures below are those of ``flow/check/spares.tcl`` on release
-1.4's build, placed and final. The spare area is given against the
+1.5's build, placed and final. The spare area is given against the
 functional cells' area.
 
 .. list-table::
@@ -1035,20 +1045,20 @@ functional cells' area.
      - 29
      - 97
    * - Cells in a group
-     - 20
+     - 21
      - 14
    * - Spare cells
-     - 580
+     - 609
      - 1,358
    * - Spare area, um2
-     - 80.3
+     - 81.6
      - 149.9
    * - Share, placed and final
-     - 1.60% and 1.52%
-     - 2.32% and 2.21%
+     - 1.61% and 1.51%
+     - 2.30% and 2.22%
    * - Farthest register or clock gate, placed and final, um
-     - 21.8 and 21.9
-     - 22.4 and 23.1
+     - 22.1 and 22.0
+     - 21.9 and 22.0
 
 Every spare input is tied low through the group's own tie cells, and every
 output is left open. The flops' clock pins are tied low, so they load no
@@ -1106,7 +1116,7 @@ with M6 straps every 10.8 um, 1.6 um M8 and M9 straps and one fed M9 strap a
 bump read 2.42% and 3.58% against the top's share. Both readings are in the
 runs record, Closure pass.
 
-The figures below come from release 1.4's engine record run and top record
+The figures below come from release 1.5's engine record run and top record
 run, at TT on the peak run's activity, and the sum from the project's
 ``ir-sum`` check on the engine's release run and the top's record run.
 Both levels are within their shares. The figures are estimates, because
@@ -1123,18 +1133,18 @@ the macros' power is only what their Liberty and the added 0.25 mW state.
      - Share
    * - Engine
      - 38.6 mW
-     - 0.196%
-     - 0.184%
+     - 0.225%
+     - 0.266%
      - 0.4%
    * - Top
-     - 341.4 mW, engines included
-     - 1.57%
-     - 1.38%
+     - 341.0 mW, engines included
+     - 1.59%
+     - 1.53%
      - 2.0%
    * - Sum of both levels
      -
-     - 1.77%
-     - 1.57%
+     - 1.82%
+     - 1.79%
      - 2.4%
 
 Peak load and power activity
