@@ -1116,6 +1116,96 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 42,884 cells
+   * - Engine synthesis, path list rebuilt at reset (`release 1.5 <release_1_5.rst>`_)
+     - a06b5dc
+     - engine
+     - synthesis
+     - -57.8
+     - -1,553.1
+     - --
+     - --
+     - --
+     - 31,700 cells, 11,450 um2 with macros
+   * - Engine floorplan of that netlist (`release 1.5 <release_1_5.rst>`_)
+     - cca2611
+     - engine
+     - floorplan, stopped (core two grid steps over the frozen width)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine from the RTL, release build (`release 1.5 <release_1_5.rst>`_)
+     - a06b5dc
+     - engine
+     - final, GDS and views
+     - +22.3
+     - 0.0
+     - 8.5
+     - --
+     - 0
+     - 37,354 cells (609 spare)
+   * - Top on the new engine views, release build (`release 1.5 <release_1_5.rst>`_)
+     - a06b5dc
+     - top
+     - routed, ECO, GDS; flat check hold -1.6 ps at FF
+     - +19.8
+     - 0.0
+     - 9.5
+     - --
+     - 0
+     - 43,314 cells (1,358 spare)
+   * - Top, ECO holding the TAP inputs to the flat check, release build (`release 1.5 <release_1_5.rst>`_)
+     - 736eb69
+     - top
+     - routed, ECO, GDS
+     - +19.8
+     - 0.0
+     - 9.5
+     - --
+     - 0
+     - 43,366 cells (1,358 spare)
+   * - Release 1.5, engine record run (`release 1.5 <release_1_5.rst>`_)
+     - a06b5dc
+     - engine
+     - SIGNOFF PASS, 28 checks
+     - +26.3
+     - 0.0
+     - 8.6
+     - --
+     - 0
+     - 37,354 cells
+   * - Release 1.5, top record run (`release 1.5 <release_1_5.rst>`_)
+     - 736eb69
+     - top
+     - SIGNOFF PASS, 29 checks
+     - +23.0
+     - 0.0
+     - 9.4
+     - --
+     - 0
+     - 43,366 cells
+   * - Release 1.5, engine release run (`release 1.5 <release_1_5.rst>`_)
+     - 939fcea
+     - engine
+     - SIGNOFF PASS, 29 checks, the record compared
+     - +26.3
+     - 0.0
+     - 8.6
+     - --
+     - 0
+     - 37,354 cells
+   * - Release 1.5, top release run (`release 1.5 <release_1_5.rst>`_)
+     - 939fcea
+     - top
+     - SIGNOFF PASS, 30 checks, the record compared
+     - +23.0
+     - 0.0
+     - 9.4
+     - --
+     - 0
+     - 43,366 cells
 
 Records
 -------
@@ -1138,6 +1228,7 @@ Records
 * `Release 1.2: DECIMAL64 rounding as a functional ECO <release_1_2.rst>`_
 * `Release 1.3: full-layer revision with spare cells and a metal-programmable version <release_1_3.rst>`_
 * `Release 1.4: core-reset faults mended, both levels laid out again <release_1_4.rst>`_
+* `Release 1.5: the path list rebuilt after a core reset <release_1_5.rst>`_
 
 Pictures
 --------
@@ -1180,6 +1271,9 @@ To renew a picture, run its target and then the script, for example::
    * - ``top_final_1_4.png``
      - Routed top of release 1.4 after the ECO stage
      - ``make top-picture`` on release 1.4's build, reduced
+   * - ``top_final_1_5.png``
+     - Routed top of release 1.5 after the ECO stage
+     - ``make top-picture`` on release 1.5's build, reduced
    * - ``top_placed.png``
      - Top placement of the first floorplan (the run with 6,383 tracks of
        overflow)
