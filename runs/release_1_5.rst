@@ -233,6 +233,10 @@ The runs
    * - ``signoff run signoff/jpe_top.toml --release`` at 939fcea
      - SIGNOFF PASS, 30 checks, the record compared
      - 2,844 s
+   * - ``.ci/run`` on a clean clone of 1489a4f, nothing else running
+     - all checks passed; its layouts equal the release build's, file for
+       file
+     - 1,506 s
 
 What failed or went unchecked
 -----------------------------
@@ -249,6 +253,5 @@ What failed or went unchecked
 * The engine's rise in IR drop and the top's fall in shift setup slack
   were not traced.
 * The IDCODE version reads 4'h2, as in releases 1.3 and 1.4.
-* No CI run of a release 1.5 commit was timed here.
 * The spare plan's review findings R3-2, R3-4, R3-5, R3-9 to R3-11,
   R3-14, R3-15 and R3-18 stay open.
