@@ -17,6 +17,13 @@ module jpe_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 16;
 
+  // BIST length bounds. The allowance covers the request and STATUS crossings and must stay
+  // well under the 256 cycles of one march element.
+  localparam int MARCH_CYCLES = 2560;
+  localparam int BIST_ALLOWANCE_TCK = 4;
+  localparam int BIST_ALLOWANCE_CLK = 16;
+  localparam int BIST_ALLOWANCE_HCLK = 4;
+
   // Keep the expected version here rather than take REVISION from jpe_pkg, so
   // that a wrong value in the RTL fails. Bits 27:0 follow IDCODE_DEFAULT.
   localparam logic [3:0] IDCODE_VERSION = 4'h2;
@@ -127,6 +134,7 @@ module jpe_tb;
   int error_count;
   int mismatch_count;
   int engine_count;
+  realtime read_sample_time;
 
   // case data
   logic [291:0] beat_mem [MAX_BEATS];
@@ -852,6 +860,7 @@ module jpe_tb;
       if (hreadyout === 1'b1) begin
         error = (hresp === 1'b1);
         read_data = hrdata;
+        read_sample_time = $realtime;
         if (error && !error_first) fail($sformatf("AHB ERROR at %h without its first cycle", address));
         if (!error && error_first) fail($sformatf("AHB ERROR first cycle at %h ended OKAY", address));
         fabric_edge();
@@ -1925,20 +1934,50 @@ module jpe_tb;
     int cycles;
     int refused;
     int reads;
+    realtime update_time;
+    realtime last_busy_time;
+    realtime first_idle_time;
+    real last_busy_cycles;
+    real first_idle_cycles;
+    real limit_cycles;
     refused = 0;
+    limit_cycles = MARCH_CYCLES + BIST_ALLOWANCE_CLK +
+                   (BIST_ALLOWANCE_TCK * TCK_PERIOD + BIST_ALLOWANCE_HCLK * HCLK_PERIOD) / clk_period;
     foreach (waits[index]) begin
       tap_shift_ir(IR_BYPASS, captured);
       progress("MBIST_RUN");
+
+      // The shift ends on the tck edge that leaves Update-IR
       tap_shift_ir(IR_MBIST_RUN, captured);
+      update_time = $realtime;
       wait_status(32'h1 << STATUS_BIST_BUSY, 32'h1 << STATUS_BIST_BUSY, 1000, "BIST_BUSY");
+      last_busy_time = read_sample_time;
 
       // Poll STATUS back to back
       reads = 0;
       do begin
         ahb_read({20'h0, REG_STATUS}, status, 1'b0, 1'b1);
         reads++;
+        if (status[STATUS_BIST_BUSY] !== 1'b0) last_busy_time = read_sample_time;
         if (reads > 4000) fatal("BIST_BUSY still 1 after 4000 STATUS reads");
       end while (status[STATUS_BIST_BUSY] !== 1'b0);
+      first_idle_time = read_sample_time;
+
+      // Check the BIST length against the march
+      last_busy_cycles = (last_busy_time - update_time) / clk_period;
+      first_idle_cycles = (first_idle_time - update_time) / clk_period;
+      progress($sformatf("BIST_BUSY last read 1 at %0.1f and first read 0 at %0.1f clk cycles after the update",
+                         last_busy_cycles, first_idle_cycles));
+      if (first_idle_cycles < MARCH_CYCLES) begin
+        fail($sformatf(
+            "BIST_BUSY fell %0.1f clk cycles after the MBIST_RUN update, expected at least %0d for the march",
+            first_idle_cycles, MARCH_CYCLES));
+      end
+      if (last_busy_cycles > limit_cycles) begin
+        fail($sformatf(
+            "BIST_BUSY still 1 at %0.1f clk cycles after the MBIST_RUN update, expected at most %0.1f with crossings",
+            last_busy_cycles, limit_cycles));
+      end
       repeat (waits[index]) fabric_edge();
       ahb_transfer(prog_address(0, 0), 1'b1, HSIZE_WORD, KEY_LEFT, 1'b1, data, error, aborted, cycles);
       if (aborted) fatal("program word cut by hresetn");
