@@ -1206,6 +1206,36 @@ and sign-off runs, each group in the order in which its runs were made.
      - --
      - 0
      - 43,366 cells
+   * - Bench, BIST length in ``tap`` (`BIST length <bist_length.rst>`_)
+     - c411abe
+     - top
+     - 12 of 12 runs pass; 2,581.9 clk cycles to BIST_BUSY low
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Engine whole run with that bench (`BIST length <bist_length.rst>`_)
+     - c411abe
+     - engine
+     - SIGNOFF PASS, 29 checks, the record compared
+     - +26.3
+     - 0.0
+     - 8.6
+     - --
+     - 0
+     - 37,354 cells
+   * - Top whole run with that bench (`BIST length <bist_length.rst>`_)
+     - c411abe
+     - top
+     - SIGNOFF PASS, 30 checks, the record compared
+     - +23.0
+     - 0.0
+     - 9.4
+     - --
+     - 0
+     - 43,366 cells
 
 Records
 -------
@@ -1229,6 +1259,7 @@ Records
 * `Release 1.3: full-layer revision with spare cells and a metal-programmable version <release_1_3.rst>`_
 * `Release 1.4: core-reset faults mended, both levels laid out again <release_1_4.rst>`_
 * `Release 1.5: the path list rebuilt after a core reset <release_1_5.rst>`_
+* `BIST length in the bench <bist_length.rst>`_
 
 Pictures
 --------
