@@ -10,15 +10,16 @@ so both levels' layouts are release 1.5's: the build used here is a clean
 ``make engine top`` of commit 9131b65 whose 15 results match
 ``runs/release_1_5.sha256`` file for file.
 
-The fault it answers
---------------------
+The bad input
+-------------
 
-A march sequencer that does not reload its address when an element ends
-(``mbist.sv``, the address assignment of the element step removed) visits
-all 256 addresses only in the first and fourth elements. The others touch
-address 0xFF or 0x00 alone, so a cell that reads 0 where it should read 1
-is found only at those two addresses. On good memories every fail
-flag stays clear, and no bench run looked at how long BIST took.
+The bad input is ``rtl/`` with the address assignment of the march
+sequencer's element step removed (``mbist.sv``), so that the address is
+not reloaded when an element ends. The first and fourth elements then
+visit all 256 addresses, and the others touch address 0xFF or 0x00 alone,
+so a cell that reads 0 where it should read 1 is found only at those two
+addresses. On good memories every fail flag stays clear, and only the
+length of BIST shows the fault at the ports.
 
 Figures
 -------
